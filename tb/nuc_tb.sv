@@ -1270,6 +1270,93 @@ module nuc_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Offsets at their limits
+    // ----------------------------------------------------------------------
+
+    function automatic int offset_of(logic [31:0] word);
+      return int'($signed(word[18:0]));
+    endfunction
+
+    // Frame f with every column offset raised by a shift and every row offset
+    // lowered by it. Each pixel keeps its total offset, so the outputs and the
+    // statistics are the case's own, and every offset that moves takes the
+    // case's step and is then clamped (Specification 3.6).
+    function automatic frame_t offsets_at_limit(frame_t f, bit up);
+      frame_t g;
+      int     shift;
+      int     loaded;
+      int     updated;
+      int     step;
+      int     moved;
+      int     result;
+      int     reached [2][2];
+
+      if (f.out_start(0) + f.out_width(0) > f.out_start(1) && f.out_start(1) + f.out_width(1) > f.out_start(0))
+        fail_now($sformatf("testbench: case %s owns a column twice, so its steps cannot be shifted", f.name));
+
+      // Largest shift towards the limit that keeps every loaded offset in range
+      shift = up ? OFFSET_MAX : OFFSET_MIN;
+      foreach (f.ofs_in[i]) begin
+        loaded = offset_of(f.ofs_in[i]);
+        if (i < COLUMNS && up && OFFSET_MAX - loaded < shift)
+          shift = OFFSET_MAX - loaded;
+        if (i < COLUMNS && !up && OFFSET_MIN - loaded > shift)
+          shift = OFFSET_MIN - loaded;
+        if (i >= COLUMNS && up && loaded - OFFSET_MIN < shift)
+          shift = loaded - OFFSET_MIN;
+        if (i >= COLUMNS && !up && loaded - OFFSET_MAX > shift)
+          shift = loaded - OFFSET_MAX;
+      end
+
+      g = new;
+      g.name     = $sformatf("%s shifted by %0d", f.name, shift);
+      g.settings = f.settings;
+      for (int s = 0; s < 2; s++) begin
+        g.pix[s]  = f.pix[s];
+        g.base[s] = f.base[s];
+        g.det[s]  = f.det[s];
+      end
+      reached = '{'{0, 0}, '{0, 0}};
+
+      foreach (f.ofs_in[i]) begin
+        loaded  = offset_of(f.ofs_in[i]);
+        updated = offset_of(f.ofs_out[i]);
+        step    = updated - loaded;
+        if (step != 0 && (updated == OFFSET_MIN || updated == OFFSET_MAX))
+          fail_now($sformatf("testbench: offset %0d of case %s is clamped already", i, f.name));
+        moved  = (i < COLUMNS) ? loaded + shift : loaded - shift;
+        result = moved + step;
+        if (result > OFFSET_MAX || result < OFFSET_MIN) begin
+          result = (result > OFFSET_MAX) ? OFFSET_MAX : OFFSET_MIN;
+          reached[i % 2][result == OFFSET_MAX]++;
+        end
+        g.ofs_in.push_back(32'(moved));
+        g.ofs_out.push_back(32'(result));
+      end
+
+      // Both halves of an offset word must meet the clamp in both directions
+      $display("NOTE %s: clamped at the minimum %0d even and %0d odd, at the maximum %0d even and %0d odd",
+               g.name, reached[0][0], reached[1][0], reached[0][1], reached[1][1]);
+      foreach (reached[h, d])
+        if (reached[h][d] == 0)
+          fail_now($sformatf("testbench: %s reaches no clamp for %s offsets at the %s",
+                             g.name, (h == 0) ? "even" : "odd", (d == 0) ? "minimum" : "maximum"));
+      return g;
+    endfunction
+
+    // Chained frames, then the first frame again with its offsets at each limit
+    task automatic test_recursion();
+      pass_t  list [$];
+      frame_t f;
+      for (int k = 0; k < 4; k++)
+        list.push_back(new_pass(load_frame("recursion", k)));
+      f = load_frame("recursion", 0);
+      list.push_back(new_pass(offsets_at_limit(f, 1'b1)));
+      list.push_back(new_pass(offsets_at_limit(f, 1'b0)));
+      run_frames(list);
+    endtask
+
+    // ----------------------------------------------------------------------
     // Single frames for the event runs
     // ----------------------------------------------------------------------
 
@@ -2036,7 +2123,7 @@ module nuc_tb;
         "narrow":       test_cases("narrow", 2, 1'b1);
         "wide":         test_wide();
         "edges":        test_cases("edges", 2, 1'b1);
-        "recursion":    test_cases("recursion", 4, 1'b0);
+        "recursion":    test_recursion();
         "framing":      test_framing();
         "parity":       test_parity();
         "axil":         test_axil();

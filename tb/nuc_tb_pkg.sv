@@ -37,7 +37,10 @@ package nuc_tb_pkg;
   localparam logic [31:0] ST_PARITY      = 32'h800;
   localparam logic [31:0] ST_STICKY      = 32'hF00;
 
-  localparam int OFFSETS = 2304;
+  localparam int OFFSETS    = 2304;
+  localparam int COLUMNS    = 1280;
+  localparam int OFFSET_MIN = -262144;
+  localparam int OFFSET_MAX = 262143;
 
   // Settings file order: HEIGHT, EPS, THRESHOLD, GAIN, then S0 and S1 windows
   localparam logic [11:0] SETTING_ADDR [12] = '{
