@@ -17,6 +17,8 @@ all: place
 
 include flow/Makefile.synth
 include flow/Makefile.pnr
+include flow/Makefile.route
+include flow/Makefile.checks
 
 # ----------------------------------------------------------------------
 # Reference model and vectors

@@ -46,5 +46,7 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 3.0 -min_distance 2 -
 
 global_placement -timing_driven -routability_driven -density $density
 
+# Buffers from timing-driven placement and repair join the supply nets
+global_connect
 report_design_area
 write_db $pnr_dir/3_1_place_global.odb

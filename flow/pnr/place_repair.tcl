@@ -95,6 +95,8 @@ foreach wrapper {u_box1.u_colsq u_stats.u_colstat0 u_stats.u_colstat1} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 utl::teeFileEnd
+# Buffers from timing-driven placement and repair join the supply nets
+global_connect
 report_design_area
 
 write_db $pnr_dir/3_place.odb
