@@ -1,0 +1,373 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock trees, SRAM clock taps and post-tree repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+load_stage $pnr_dir/3_place.odb 0
+set_routing
+set_repair_cells
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $pnr_dir/reports
+
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# Synthesis leaves one TIELO for every constant input, 1,500 loads across
+# the die. A tie cell beside each load keeps that net out of repair.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree builder
+# ----------------------------------------------------------------------
+
+# Left on their nets, the fakerams would get a macro tree of their own,
+# clocked well before the registers around them. They are taken off here
+# and hung on the nearest leaf of their own clock's register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  lappend macro_clocks [list $inst [$net getName]]
+  $pin disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $macro_clocks]"
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+# Built at SS with M5 wire estimates. Both clocks enter at the middle of
+# the south edge, and the levels behind the six clock gates are balanced
+# with the free branches.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------
+
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match SDFH* $name] || [string match DFFH* $name]}]
+}
+
+# Nets below a clock net that feed registers, through tree buffers and
+# inverters but not through clock gates
+proc leaf_nets {net} {
+  set leaves {}
+  set has_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      set has_register 1
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$has_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Distance from a point to the nearest register on a leaf net
+proc leaf_distance {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Each SRAM gets a clock buffer of its own beside its pin, which keeps the
+# 25 fF clock pin off the register leaves. It starts on the net above the
+# nearest leaf of its own clock, at the leaves' depth, and moves up the
+# tree below while the SRAM is clocked later than that clock's registers.
+# The upper SRAMs of some columns have no register of their own clock
+# within 80 um, and only a higher tap makes up for the long wire.
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_feeds  [dict create]
+foreach entry $macro_clocks {
+  lassign $entry inst net_name
+  set pin [$inst findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [lsort -unique [leaf_nets [$block findNet $net_name]]] {
+    set distance [leaf_distance $leaf $pin_x $pin_y]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf below $net_name for [$inst getName]"
+  }
+
+  set parent [[[net_driver $best] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $tap_master "clkbuf_sram_[$inst getName]"]
+  set tap_net [odb::dbNet_create $block "clknet_sram_[$inst getName]"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $tap_net
+  $pin connect $tap_net
+  set macro_box [$inst getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {$pin_x + round(1.0 * $dbu)}]
+  } else {
+    set buffer_x [expr {$pin_x - round(2.0 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  dict set tap_feeds [$inst getName] [list $buffer $net_name \
+    [lmap leaf [leaf_nets [$block findNet $net_name]] {$leaf getName}] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Register clock arrivals at SS by leaf net
+proc leaf_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    dict lappend arrivals [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set by_leaf [leaf_arrivals]
+set tap_tolerance 15.0
+set tap_last [dict create]
+set tap_done [dict create]
+set taps [open $reports/sram_clock_taps.rpt w]
+puts $taps [format "%-34s %-18s %9s %9s %9s  %s" sram clock "leaf (um)" "regs (ps)" "sram (ps)" "tap net"]
+for {set round 0} {$round < 8} {incr round} {
+  set moved 0
+  dict for {name entry} $tap_feeds {
+    lassign $entry buffer net_name leaves distance
+    set values {}
+    foreach leaf $leaves {
+      if {[dict exists $by_leaf $leaf]} {
+        lappend values {*}[dict get $by_leaf $leaf]
+      }
+    }
+    set target  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set error   [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $target}]
+    set feed    [[$buffer findITerm A] getNet]
+    set driver  [net_driver $feed]
+
+    # A move that overshot by more than the miss before it is undone
+    if {[dict exists $tap_last $name]} {
+      lassign [dict get $tap_last $name] lower lower_error
+      dict unset tap_last $name
+      if {$error < -$tap_tolerance && abs($error) > abs($lower_error)} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $lower
+        dict set tap_done $name 1
+        incr moved
+        continue
+      }
+    }
+    if {[dict exists $tap_done $name] || $error <= $tap_tolerance
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set higher [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $higher
+    dict set tap_last $name [list $feed $error]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {name entry} $tap_feeds {
+  lassign $entry buffer net_name leaves distance
+  set values {}
+  foreach leaf $leaves {
+    if {[dict exists $by_leaf $leaf]} {
+      lappend values {*}[dict get $by_leaf $leaf]
+    }
+  }
+  puts $taps [format "%-34s %-18s %9.1f %9.1f %9.1f  %s" $name $net_name $distance \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [get_property [get_pins $name/clk] arrival_max_rise] [[[$buffer findITerm A] getNet] getName]]
+}
+close $taps
+
+# ----------------------------------------------------------------------
+# cfg_clk against core_clk at the register file
+# ----------------------------------------------------------------------
+
+# The two clocks are one timing domain with separate trees. The small
+# cfg_clk tree is delayed at its root by buffers until its mean arrival
+# meets the mean core_clk arrival at the registers that exchange data with
+# the register file: frame control and the four event holds.
+set_propagated_clock [all_clocks]
+
+proc mean_arrival {clock_name patterns} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern/CLK $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched || ![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no $clock_name registers match $patterns"
+  }
+  return [expr {$total / $count}]
+}
+
+set cfg_port [$block findBTerm cfg_clk]
+set port_box  [[lindex [$cfg_port getBPins] 0] getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y    [expr {[$port_box yMax] + round(2.0 * $dbu)}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+set balance [open $reports/cfg_clk_balance.rpt w]
+while {1} {
+  estimate_parasitics -placement
+  set core_mean [mean_arrival core_clk {u_frame_ctrl* u_*_hold*}]
+  set cfg_mean  [mean_arrival cfg_clk *]
+  set line [format "delay buffers %2d  core_clk at frame control %7.1f ps  cfg_clk %7.1f ps" \
+    $delay_count $core_mean $cfg_mean]
+  puts $line
+  puts $balance $line
+  if {$core_mean - $cfg_mean < 6.0 || $delay_count >= 24} {
+    break
+  }
+  set port_net [$cfg_port getNet]
+  set new_net  [odb::dbNet_create $block "cfg_clk_delay_$delay_count"]
+  $new_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set buffer [odb::dbInst_create $block $delay_master "cfg_clk_delay_buf_$delay_count"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation $port_x $port_y
+  $buffer setPlacementStatus PLACED
+  incr delay_count
+}
+close $balance
+global_connect
+
+# ----------------------------------------------------------------------
+# Repair with propagated clocks
+# ----------------------------------------------------------------------
+
+# The constraints are read again with the tree built, so that the port
+# budgets hang on the new mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+detailed_placement
+estimate_parasitics -placement
+
+utl::teeFileBegin $reports/cts_before_repair.rpt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -corner ff -group_path_count 3 -sort_by_slack -digits 1
+utl::teeFileEnd
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Tree, tie and repair cells join the supply nets
+global_connect
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corner_slack $reports/cts_slack.rpt
+utl::teeFileBegin $reports/cts.rpt
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+utl::teeFileEnd
+report_design_area
+
+# SRAM clock arrival against the registers of the same tree
+set arrivals [open $reports/sram_clock_arrival.rpt w]
+set core_mean [mean_arrival core_clk *]
+puts $arrivals [format "core_clk mean register arrival at SS %7.1f ps" $core_mean]
+foreach entry $macro_clocks {
+  set name [[lindex $entry 0] getName]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts $arrivals [format "%-34s %7.1f ps  %+7.1f ps" $name $arrival [expr {$arrival - $core_mean}]]
+}
+close $arrivals
+
+write_db $pnr_dir/5_cts.odb
