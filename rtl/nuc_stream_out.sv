@@ -108,8 +108,13 @@ module nuc_stream_out
         detail_slots[s] <= detail_slots[s + LANES];
       end
     end
-    word_first <= beat_first;
-    word_last  <= beat_last;
+    if (rst) begin
+      word_first <= 1'b0;
+      word_last  <= 1'b0;
+    end else begin
+      word_first <= beat_first;
+      word_last  <= beat_last;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
