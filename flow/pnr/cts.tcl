@@ -50,7 +50,9 @@ puts "SRAM clock pins taken off the tree: [llength $macro_clocks]"
 
 # Built at SS with M5 wire estimates. Both clocks enter at the middle of
 # the south edge, and the levels behind the six clock gates are balanced
-# with the free branches.
+# with the free branches. Long branches are buffered by the tree builder
+# every 60 um, so that it balances them: a buffer added afterwards by
+# clock net repair left 240 registers 80 ps late.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
@@ -59,11 +61,7 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -balance_levels \
-  -repair_clock_nets
-
-# ----------------------------------------------------------------------
-# SRAM clock taps
-# ----------------------------------------------------------------------
+  -distance_between_buffers 60
 
 proc is_register {inst} {
   set name [[$inst getMaster] getName]
@@ -121,6 +119,114 @@ proc net_driver {net} {
   error "net [$net getName] has no driver"
 }
 
+# The database escapes the brackets of a net name and the timer may not
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Register clock arrivals at SS by leaf net
+proc leaf_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    dict lappend arrivals [plain_name [get_full_name [get_nets -of_objects $pin]]] \
+      [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean_of_leaves {arrivals leaves} {
+  set values {}
+  foreach leaf $leaves {
+    set name [plain_name [$leaf getName]]
+    if {[dict exists $arrivals $name]} {
+      lappend values {*}[dict get $arrivals $name]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no register arrivals below [[lindex $leaves 0] getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A delay buffer behind the driver of a clock net, which keeps the driver
+# and moves every load to a new net behind the buffer
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc insert_delay {net name x y} {
+  set new_net [odb::dbNet_create $::block "${name}_net"]
+  $new_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  set buffer [odb::dbInst_create $::block $::delay_master $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
+# Clock gates against the free branch
+# ----------------------------------------------------------------------
+
+# The tree builder balances the levels behind the six clock gates but not
+# their delay, and the gated branches came out up to 40 ps before the
+# free registers of core_clk. Each early gate gets delay buffers on its
+# output until its registers' mean arrival is within half a buffer of the
+# free registers' mean.
+set_propagated_clock [all_clocks]
+set core_net [[$block findBTerm core_clk] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+array set gate_delays {}
+foreach gate $gates {
+  set gate_delays([$gate getName]) 0
+}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set by_leaf   [leaf_arrivals]
+  set free_mean [mean_of_leaves $by_leaf [leaf_nets $core_net]]
+  set inserted  0
+  foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    if {$free_mean - [mean_of_leaves $by_leaf [leaf_nets $gate_net]] < 12.0} {
+      continue
+    }
+    set name [$gate getName]
+    lassign [$gate getLocation] x y
+    incr gate_delays($name)
+    insert_delay $gate_net "clkdelay_$gate_delays($name)_[string map {. _ [ _ ] _} $name]" $x $y
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+set balance [open $reports/clock_gate_balance.rpt w]
+puts $balance [format "%-40s %8s %10s %10s" "clock gate" buffers "gate (ps)" "free (ps)"]
+estimate_parasitics -placement
+set by_leaf   [leaf_arrivals]
+set free_mean [mean_of_leaves $by_leaf [leaf_nets $core_net]]
+foreach gate $gates {
+  set name [$gate getName]
+  puts $balance [format "%-40s %8d %10.1f %10.1f" $name $gate_delays($name) \
+    [mean_of_leaves $by_leaf [leaf_nets [[$gate findITerm GCLK] getNet]]] $free_mean]
+}
+close $balance
+
+# ----------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------
+
 # Each SRAM gets a clock buffer of its own beside its pin, which keeps the
 # 25 fF clock pin off the register leaves. It starts on the net above the
 # nearest leaf of its own clock, at the leaves' depth, and moves up the
@@ -163,24 +269,10 @@ foreach entry $macro_clocks {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  dict set tap_feeds [$inst getName] [list $buffer $net_name \
-    [lmap leaf [leaf_nets [$block findNet $net_name]] {$leaf getName}] \
+  dict set tap_feeds [$inst getName] [list $buffer $net_name [leaf_nets [$block findNet $net_name]] \
     [expr {double($best_distance) / $dbu}]]
 }
 
-# Register clock arrivals at SS by leaf net
-proc leaf_arrivals {} {
-  set arrivals [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    dict lappend arrivals [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
-  }
-  return $arrivals
-}
-
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set by_leaf [leaf_arrivals]
 set tap_tolerance 15.0
@@ -192,22 +284,17 @@ for {set round 0} {$round < 8} {incr round} {
   set moved 0
   dict for {name entry} $tap_feeds {
     lassign $entry buffer net_name leaves distance
-    set values {}
-    foreach leaf $leaves {
-      if {[dict exists $by_leaf $leaf]} {
-        lappend values {*}[dict get $by_leaf $leaf]
-      }
-    }
-    set target  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set target  [mean_of_leaves $by_leaf $leaves]
     set error   [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $target}]
     set feed    [[$buffer findITerm A] getNet]
     set driver  [net_driver $feed]
 
-    # A move that overshot by more than the miss before it is undone
+    # A move that did not bring the SRAM nearer its registers is undone,
+    # and the tap stays where it was
     if {[dict exists $tap_last $name]} {
       lassign [dict get $tap_last $name] lower lower_error
       dict unset tap_last $name
-      if {$error < -$tap_tolerance && abs($error) > abs($lower_error)} {
+      if {abs($error) >= abs($lower_error)} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $lower
         dict set tap_done $name 1
@@ -220,6 +307,15 @@ for {set round 0} {$round < 8} {incr round} {
       continue
     }
     set higher [[$driver findITerm A] getNet]
+
+    # A clock gate's output or the port net is not tapped: the gate is
+    # sized for its own tree, and a long tap wire there slows every
+    # register behind it
+    if {[catch {net_driver $higher} higher_driver]
+        || ![string match BUF* [[$higher_driver getMaster] getName]]} {
+      dict set tap_done $name 1
+      continue
+    }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $higher
     dict set tap_last $name [list $feed $error]
@@ -229,18 +325,13 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
   estimate_parasitics -placement
+  set by_leaf [leaf_arrivals]
 }
 dict for {name entry} $tap_feeds {
   lassign $entry buffer net_name leaves distance
-  set values {}
-  foreach leaf $leaves {
-    if {[dict exists $by_leaf $leaf]} {
-      lappend values {*}[dict get $by_leaf $leaf]
-    }
-  }
   puts $taps [format "%-34s %-18s %9.1f %9.1f %9.1f  %s" $name $net_name $distance \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-    [get_property [get_pins $name/clk] arrival_max_rise] [[[$buffer findITerm A] getNet] getName]]
+    [mean_of_leaves $by_leaf $leaves] [get_property [get_pins $name/clk] arrival_max_rise] \
+    [[[$buffer findITerm A] getNet] getName]]
 }
 close $taps
 
@@ -252,8 +343,6 @@ close $taps
 # cfg_clk tree is delayed at its root by buffers until its mean arrival
 # meets the mean core_clk arrival at the registers that exchange data with
 # the register file: frame control and the four event holds.
-set_propagated_clock [all_clocks]
-
 proc mean_arrival {clock_name patterns} {
   set total 0.0
   set count 0
@@ -285,7 +374,6 @@ set cfg_port [$block findBTerm cfg_clk]
 set port_box  [[lindex [$cfg_port getBPins] 0] getBBox]
 set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y    [expr {[$port_box yMax] + round(2.0 * $dbu)}]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_count 0
 set balance [open $reports/cfg_clk_balance.rpt w]
 while {1} {
@@ -299,18 +387,7 @@ while {1} {
   if {$core_mean - $cfg_mean < 6.0 || $delay_count >= 24} {
     break
   }
-  set port_net [$cfg_port getNet]
-  set new_net  [odb::dbNet_create $block "cfg_clk_delay_$delay_count"]
-  $new_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  set buffer [odb::dbInst_create $block $delay_master "cfg_clk_delay_buf_$delay_count"]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $new_net
-  $buffer setLocation $port_x $port_y
-  $buffer setPlacementStatus PLACED
+  insert_delay [$cfg_port getNet] "cfg_clk_delay_buf_$delay_count" $port_x $port_y
   incr delay_count
 }
 close $balance

@@ -80,8 +80,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

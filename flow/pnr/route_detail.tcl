@@ -14,8 +14,6 @@ if {![grt::have_routes]} {
 }
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt \
   -output_maze $pnr_dir/logs/maze.log \
   -drc_report_iter_step 5 \
