@@ -43,5 +43,10 @@ early-check: place
 ci:
 	scripts/ci.sh
 
+# Every stage from the checkout to GDS and the hand-off views, then the
+# sign-off command and the project's own checks
+signoff: gds views
+	scripts/signoff.sh
+
 clean:
 	rm -rf build/*
