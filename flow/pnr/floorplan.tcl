@@ -70,7 +70,18 @@ set core_margin  2.16
 set min_channel  16.0
 set min_corridor 40.0
 
-set target_area [expr {($cell_area + $macro_area) / $utilization}]
+# RTL freeze: the outline is derived once, from the standard-cell area of
+# the frozen netlist at 56% utilization, and held from then on. A netlist
+# whose cell area strays more than 2% from the frozen figure stops here,
+# since the outline would then no longer give the planned utilization.
+set frozen_cell_area   7463.166659999938
+set frozen_core_width  210.276
+set frozen_core_height 218.160
+if {abs($cell_area - $frozen_cell_area) > 0.02 * $frozen_cell_area} {
+  error [format "cell area %.1f um2 is more than 2%% from the frozen %.1f um2: derive the outline again" \
+    $cell_area $frozen_cell_area]
+}
+set target_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set core_width  [expr {sqrt($target_area / $aspect)}]
 
 set column_width  0.0
@@ -131,6 +142,11 @@ set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($target_area / $core_width, $core_width, $column_height + $min_corridor)}]
 set row_block   [expr {8 * $row_height}]
 set core_height [expr {ceil($core_height / $row_block) * $row_block}]
+
+if {abs($core_width - $frozen_core_width) > 0.001 || abs($core_height - $frozen_core_height) > 0.001} {
+  error [format "derived core %.3f x %.3f um is not the frozen %.3f x %.3f um" \
+    $core_width $core_height $frozen_core_width $frozen_core_height]
+}
 
 puts [format "Cell area        %10.1f um2" $cell_area]
 puts [format "Macro area       %10.1f um2" $macro_area]
