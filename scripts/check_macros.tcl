@@ -175,12 +175,15 @@ try {
     }
 
     set top [$core yMax]
+    set stack_gap [expr {round(0.48 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     foreach inst $members {
       set box [$inst getBBox]
       if {[$box yMax] > $top || $top - [$box yMax] >= $track_step} {
         miss "[$inst getName] top at y [um [$box yMax]] is not stacked in column $column below y [um $top]"
       }
-      set top [$box yMin]
+      # The next macro of the column stands the floorplan's stack gap
+      # lower, which keeps its obstruction off the top pin below
+      set top [expr {[$box yMin] - $stack_gap}]
     }
 
     set gap [expr {$x_min - $west_edge}]

@@ -204,6 +204,13 @@ proc on_track_y {inst y} {
   return [expr {$origin + $::track_origin - $pin_offset}]
 }
 
+# Macros stacked in a column stand 0.48 um apart. Abutted, the wire into
+# the top signal pin of the lower macro (rdata[0], at its top edge) came
+# within M4 spacing of the upper macro's obstruction, and detailed route
+# ended with one such marker at each of the seven joints (pnr-05). The gap
+# is inside the 1.08 um row halo, so it gets no rows.
+set stack_gap [expr {round(0.48 * $dbu)}]
+
 set x_core_ux [expr {round($core_ux * $dbu)}]
 set y_top     [expr {round($core_uy * $dbu)}]
 set x         [expr {round($core_lx * $dbu)}]
@@ -237,7 +244,7 @@ foreach {zone kind value} $zones {
     puts [format "%-12s %-34s %-3s x %8.3f .. %8.3f  y %8.3f .. %8.3f" $zone [$inst getName] \
       $orientation($zone) [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
       [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-    set y [$box yMin]
+    set y [expr {[$box yMin] - $stack_gap}]
   }
   set x [expr {$x + $width}]
   set previous column
