@@ -63,3 +63,15 @@ proc report_corner_slack {file} {
   puts $out $line
   close $out
 }
+
+# Filler cells of each threshold voltage, since filler placement takes
+# only a filler whose implant matches its neighbours (DPL-0050). No decap
+# cells: fill comes after detailed route, and a decap's M1 obstruction
+# beside a routed pin left that pin without an access point in the ECO
+# route (DRT-1231, pnr-05).
+set fill_cells {}
+foreach size {FILLER FILLERxp5} {
+  foreach vt {L R SL} {
+    lappend fill_cells ${size}_ASAP7_75t_$vt
+  }
+}

@@ -23,6 +23,26 @@ proc worst {delay corner} {
 set setup_slack [worst max ss]
 set hold_slack  [worst min ff]
 
+# Clock pins whose slew at SS is above the limit that keeps them under
+# the kit's 60 ps at TT. The tree builder hangs a few sinks, the clock
+# gates among them, on upper nets with long wires.
+set clock_slew_limit_ss 60.0
+proc slow_clock_pins {limit} {
+  set slow {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend slow [list [sta::sta_to_db_pin $pin] $slew [get_full_name $pin]]
+    }
+  }
+  return $slow
+}
+set slow_clock_pins [slow_clock_pins $clock_slew_limit_ss]
+puts "ECO: [llength $slow_clock_pins] clock pins above $clock_slew_limit_ss ps at SS"
+
 # ----------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------
@@ -30,7 +50,7 @@ set hold_slack  [worst min ff]
 # Only a routed database with a violation is changed. The round repairs
 # on the extracted parasitics, moves only new and resized cells, and
 # reroutes the nets whose pins changed.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $slow_clock_pins] > 0} {
   puts [format "ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
   set before [dict create]
@@ -40,30 +60,94 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   remove_fillers
   global_route -start_incremental
+
+  # Each slow clock pin gets a buffer of its own beside it, on the net
+  # that drove it
+  set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set count 0
+  foreach entry $slow_clock_pins {
+    lassign $entry iterm slew pin_name
+    set net  [$iterm getNet]
+    set inst [$iterm getInst]
+    set name "eco_clkbuf_$count"
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    $new_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $new_net
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %s at %.1f ps gets %s" $pin_name $slew $name]
+    incr count
+  }
+  global_connect
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 3 -repair_tns 100
   }
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
+  # New cells keep a site free on each side, so that no unchanged cell
+  # gets a neighbour pattern that the first route never had to access
+  set new_cells {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
+    } elseif {![dict exists $before [$inst getName]]} {
+      lappend new_cells [$inst getName]
     }
   }
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
 
-  set touched [dict create]
+  # Nets of new, resized and moved cells are rerouted. So are the nets of
+  # every cell within 2 um of them: a routed neighbour's wires can leave
+  # an untouched pin beside a new cell without an access point, which
+  # stops the router (DRT-1231).
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
+    lappend changed $inst
+  }
+  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set reroute $changed
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend reroute $inst
+        break
+      }
+    }
+  }
+  set touched [dict create]
+  foreach inst $reroute {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -76,18 +160,71 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: [dict size $touched] nets to reroute"
+  puts "ECO: [llength $changed] cells changed, [dict size $touched] nets to reroute"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+
+  # A pin left without an access point stops the router (DRT-1231). Its
+  # net and the nets of the cells beside it lose their wires, and the
+  # route runs again, three times at most.
+  set log_file $pnr_dir/logs/9_eco.log
+  set handled {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt > 3 || ![file exists $log_file]} {
+      error $message
+    }
+    set log [open $log_file r]
+    set matches [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    set cleared 0
+    foreach {line pin} $matches {
+      if {[lsearch -exact $handled $pin] >= 0} {
+        continue
+      }
+      lappend handled $pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, whose cell is not in the database"
+      }
+      set box [$inst getBBox]
+      set near [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near
+            || [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
+        }
+      }
+      puts "ECO: $pin had no access point; $cleared wires around it removed"
+    }
+    # A pin that stays without access after that has nothing of the ECO
+    # beside it (pnr-05): every signal wire is then removed, and the route
+    # runs again from the kept guides
+    if {$cleared == 0} {
+      set cleared_all 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared_all
+        }
+      }
+      puts "ECO: DRT-1231 on pins already cleared; all $cleared_all signal wires removed"
+    }
+  }
   if {![design_is_routed]} {
     error "unrouted nets remain after the ECO route"
   }
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
 } else {

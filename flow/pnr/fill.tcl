@@ -8,9 +8,8 @@ load_stage $pnr_dir/7_route.odb
 
 set block [ord::get_db_block]
 
-# Decaps first, so that wide gaps take capacitance, then plain fillers
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of every threshold voltage close the rows
+filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 
