@@ -20,6 +20,11 @@ set reports $pnr_dir/reports
 # the die. A tie cell beside each load keeps that net out of repair.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+# A buffer at every switching port, which the sign-off's electrical check
+# asks for (pnr-06: 22 ports met logic directly). Clock ports are left to
+# the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
 # ----------------------------------------------------------------------

@@ -44,6 +44,80 @@ set slow_clock_pins [slow_clock_pins $clock_slew_limit_ss]
 puts "ECO: [llength $slow_clock_pins] clock pins above $clock_slew_limit_ss ps at SS"
 
 # ----------------------------------------------------------------------
+# Threshold-voltage round
+# ----------------------------------------------------------------------
+
+# Small hold misses are mended first without new cells or wires: a data
+# path cell of a missing endpoint takes the next slower threshold voltage
+# (SLVT to LVT, LVT to RVT), whose cells have the same outline and pins,
+# so the route stays as it is. A swap that takes setup at SS below 20 ps
+# is undone. New cells are left to the repair round below.
+proc slower_master {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master_name]} {
+      set slower [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+      if {$slower ne "NULL"} {
+        return $slower
+      }
+    }
+  }
+  return ""
+}
+
+set swapped 0
+set tried [dict create]
+for {set round 0} {$round < 8 && $hold_slack < 0} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner ff -slack_max 0.0 \
+               -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+  set changed 0
+  foreach path $paths {
+    # The data path's cells from the endpoint back, registers and clock
+    # cells aside
+    set candidates {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} $master]} {
+        continue
+      }
+      lappend candidates $inst
+    }
+    foreach inst $candidates {
+      set name [$inst getName]
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set old [$inst getMaster]
+      set new [slower_master [$old getName]]
+      if {$new eq ""} {
+        continue
+      }
+      $inst swapMaster $new
+      if {[worst max ss] < 20.0} {
+        $inst swapMaster $old
+        continue
+      }
+      puts "ECO: $name [$old getName] -> [$new getName]"
+      incr swapped
+      incr changed
+      break
+    }
+  }
+  set hold_slack [worst min ff]
+  if {$changed == 0} {
+    break
+  }
+}
+set setup_slack [worst max ss]
+puts [format "ECO: %d cells swapped to a slower threshold; setup %.1f ps, hold %.1f ps" \
+  $swapped $setup_slack $hold_slack]
+
+# ----------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------
 

@@ -31,13 +31,44 @@ report_worst_slack -min
 utl::teeFileEnd
 
 global_route -start_incremental
-repair_design
+
+# Extracted slews came out up to 6% above the global-route estimate
+# (pnr-06: 22 pins of one offset-store select net at 338 ps against the
+# 320 ps Liberty limit), so the repair keeps a 20% slew margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
 # Buffers from repair, and from the earlier stages, join the supply nets
+global_connect
+
+# Hold repair leaves endpoints it cannot mend (pnr-06: -1.9 ps at FF into
+# u_regfile.event_seen[1], whose path cells are already RVT). Each
+# endpoint still below 4 ps at FF, with the parasitics of the repaired
+# route, gets an RVT buffer before its pin.
+set hold_fix 0
+estimate_parasitics -global_routing
+global_route -start_incremental
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max 4.0 \
+                -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_pin_$hold_fix -net_name hold_pin_net_$hold_fix
+  puts [format "Hold: %s at %.1f ps gets hold_pin_%d" [get_full_name $pin] [get_property $path slack] $hold_fix]
+  incr hold_fix
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
 global_connect
 
 # ----------------------------------------------------------------------
