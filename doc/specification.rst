@@ -240,8 +240,8 @@ every bank is read in phase 0 and written in phase 1 of a word cycle.
    ``u_box1.u_raw0..4``                        ``fakeram_256x64``    5                              raw line banks, row ``r`` in bank ``r mod 5``
    ``u_box1.u_colsq``                          ``fakeram_256x128``   1                              running column sums of ``x * x`` over five rows
    ``u_box2.u_coef0..3``                       ``fakeram_256x128``   4                              coefficient line banks, row ``r`` in bank ``r mod 4``
-   ``u_stats.u_colstat0`` ``fakeram_256x128``  1                     column statistics of stripe 0
-   ``u_stats.u_colstat1`` ``fakeram_256x128``  1                     column statistics of stripe 1
+   ``u_stats.u_colstat0``                      ``fakeram_256x128``   1                              column statistics of stripe 0
+   ``u_stats.u_colstat1``                      ``fakeram_256x128``   1                              column statistics of stripe 1
    ``u_stats.u_rowstat``                       ``fakeram_256x128``   1                              row statistics, both stripes added
    ``u_offset_store``                          ``fakeram7_2048x39``  1                              offsets, two per word, with parity
    ==========================================  ====================  =============================  =====================================================
@@ -443,3 +443,106 @@ are 1 and both clock ports carry the 100 MHz scan clock in phase. Full scan
 covers every flop except the four reset synchronizer flops. There are 16
 chains and no chain mixes the two clocks. Clock gates take ``scan_en`` on
 their test enable. The SRAM enables are held off while ``scan_en`` is 1.
+
+7. Physical design
+==================
+
+7.1 Outline
+-----------
+
+The outline is fixed at RTL freeze from the frozen netlist, and the
+floorplan script holds it as constants. A netlist whose standard-cell area
+strays more than 2% from the frozen figure stops the floorplan.
+
+.. table:: The table gives the derivation of the outline.
+
+   ==========================================  =================================
+   Item                                        Value
+   ==========================================  =================================
+   Standard-cell area of the frozen netlist    7,463.2 um2
+   Macro area (14 SRAMs)                       18,134.0 um2
+   Target core area at 56% utilization         45,709.3 um2
+   Core width                                  210.276 um
+   Core height                                 218.160 um
+   Core area                                   45,873.8 um2
+   Utilization of the core                     55.8%
+   Core margin on each side                    2.16 um
+   Die width                                   214.596 um
+   Die height                                  222.480 um
+   Die area                                    47,743.3 um2
+   Aspect ratio (height over width)            1.037
+   ==========================================  =================================
+
+The core width is the sum of the macro column widths and of the four
+channels, scaled together from the width that the target area gives at
+the planned aspect ratio of 212 to 205, and rounded up to the 54 nm site.
+The core height is the target area over that width, rounded up to a block
+of eight 270 nm rows. The rounding takes the area 0.4% above the target.
+
+7.2 Floorplan
+-------------
+
+The macro columns stand flush with the north edge in the order and
+orientation of the architecture plan. The lowest macro edge stands
+52.32 um above the die's south edge, which leaves a corridor about 50 um
+high along the core's south edge. The west stream ports lie on the west edge,
+the output streams on the east edge below the last column, the AXI4-Lite
+ports, clocks and resets on the south edge with the clock entry near its
+middle, and the scan ports at the north ends of the channels.
+
+7.3 Clock trees
+---------------
+
+Both trees are built at SS from the middle of the south edge, with clock
+wires estimated on M5 and routed on M4 to M7. The flow builds them from a
+``BUFx16f`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers, at
+most 20 sinks in a cluster of 40 um, a buffer at least every 60 um, and
+balanced levels. Then:
+
+* each clock gate's registers are compared with the free registers of
+  ``core_clk``, and a gate whose registers arrive more than 12 ps early
+  gets delay buffers on its output;
+* each SRAM clock pin is taken off the tree builder and gets a ``BUFx8``
+  tap of its own on the tree of its clock (the register tree, not a macro
+  tree). The tap starts one level above the nearest register leaf and
+  moves up only while that brings the SRAM nearer the mean arrival of its
+  clock's registers, never onto a clock gate's output;
+* ``cfg_clk`` is delayed at its root until its mean arrival meets the mean
+  ``core_clk`` arrival at the 137 ``core_clk`` registers that exchange
+  data with the register file (frame control and the four event holds).
+
+.. table:: The table gives the clock tree targets, at SS with the
+   parasitics of the stage that is judged.
+
+   =============================================================  ========
+   Target                                                         Limit
+   =============================================================  ========
+   ``core_clk`` skew over register and SRAM clock pins            60 ps
+   ``core_clk`` insertion delay, largest                          400 ps
+   ``cfg_clk`` skew over its registers                            40 ps
+   ``cfg_clk`` mean arrival against ``core_clk`` at its partners  25 ps
+   =============================================================  ========
+
+``scripts/check_clocks.tcl`` measures them (``make own-checks``), with
+the limits of ``signoff/clock_targets.toml``. The constraints set no
+clock-path slew limit, so no clock-pin slew check of the project's own is
+run; the sign-off command judges clock-pin slew.
+
+7.4 Power grid
+--------------
+
+The grid has followpin rails on M1 and M2, vertical straps on M5 every
+5.376 um, horizontal straps on M6 every 5.376 um and vertical straps on
+M7 in VDD, VSS, VDD, VSS groups about 2 um apart every 8 um, all at
+0.288 um on M6 and M7. Supply enters at the 40 um array of feed pairs on
+the M7 straps (integration notes, section 3). The grid takes at most a
+quarter of the M6 and of the M7 tracks, counted with the signal buses
+that cross the macros on M6 (``scripts/grid_share.tcl``).
+
+7.5 Routing
+-----------
+
+Signals route on M2 to M7 and clocks on M4 to M7; nothing is drawn on
+M8, M9, V7 or V8 (``scripts/check_gds_layers.py``). Global route must end
+with no overflow before detailed route starts, and the last timing misses
+are repaired by an ECO stage on the routed database.

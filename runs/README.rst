@@ -10,12 +10,15 @@ nuc_engine layout runs
 1. Run table
 ============
 
-Each row is one run of the layout stages from floorplan to global route on
-the synthesized netlist that its record names. Slack is setup at SS with the
-5% derates and 28 ps uncertainty of the constraints, with ideal clocks.
-Hold is not judged before the clock tree, and no detailed route has been
-run, so there is no DRC count yet. Area is report_design_area after
-placement repair, macros included.
+Each row is one stage of one run of the layout stages on the synthesized
+netlist that its record names. Slack is the flow's own setup at SS and
+hold at FF with the 5% derates and the 28 ps setup and 8 ps hold
+uncertainty of the constraints: with ideal clocks at placement, with
+propagated clocks from the clock tree on, with placement, global-route or
+extracted parasitics as the stage has them. DRC is the detailed router's
+marker count. Area is report_design_area after the stage, macros
+included. The sign-off command's own figures are in the run records and
+in ``signoff.csv``.
 
 The runs so far are listed below.
 
@@ -29,6 +32,14 @@ pnr-04  63,124  6,836  flow  placement     +39.5     0         --    --        -
 pnr-04  63,124  6,836  flow  global route  +24.3     0         --    0         --   26,092
 pnr-03  67,689  7,552  flow  placement     -197.0    -32.3     --    --        --   27,682
 pnr-03  67,689  7,552  flow  global route  -226.7    -46.4     --    0         --   27,682
+pnr-05  63,034  6,836  flow  placement     +60.7     0         --    --        --   26,060
+pnr-05  63,034  6,836  flow  clock tree    +7.3      0         +8.7  --        --   26,602
+pnr-05  63,034  6,836  flow  global route  +6.9      0         -1.2  0         --   --
+pnr-05  63,034  6,836  flow  routed, fill  +53.8     0         -3.8  --        7    26,606
+pnr-06  63,034  6,836  flow  placement     +53.2     0         --    --        --   26,059
+pnr-06  63,034  6,836  flow  clock tree    +20.4     0         +6.1  --        --   --
+pnr-06  63,034  6,836  flow  global route  +5.3      0         -1.9  0         --   --
+pnr-06  63,034  6,836  flow  routed, fill  +63.3     0         -2.3  --        0    --
 ======  ======  =====  ====  ============  ========  ========  ====  ========  ===  ==========
 
 2. Records
@@ -45,3 +56,7 @@ The records give the cause, the fix and the figures of each run.
   the test inputs, with stage run times.
 * ``pnr-04.rst``: one lane with the path fixes, setup met at placement and
   global route.
+* ``pnr-05.rst``: first clock tree and detailed route; seven markers at
+  the joints of stacked macros.
+* ``pnr-06.rst``: stacked macros apart, a clean detailed route and the
+  first full sign-off run.
