@@ -40,6 +40,9 @@ pnr-06  63,034  6,836  flow  placement     +53.2     0         --    --        -
 pnr-06  63,034  6,836  flow  clock tree    +20.4     0         +6.1  --        --   --
 pnr-06  63,034  6,836  flow  global route  +5.3      0         -1.9  0         --   --
 pnr-06  63,034  6,836  flow  routed, fill  +63.3     0         -2.3  --        0    --
+pnr-07  63,034  6,836  flow  clock tree    +13.0     0         +6.1  --        --   26,573
+pnr-07  63,034  6,836  flow  global route  +13.1     0         +1.9  0         --   --
+pnr-07  63,034  6,836  flow  routed, fill  +42.5     0         -1.4  --        0    --
 ======  ======  =====  ====  ============  ========  ========  ====  ========  ===  ==========
 
 2. Records
@@ -60,3 +63,5 @@ The records give the cause, the fix and the figures of each run.
   the joints of stacked macros.
 * ``pnr-06.rst``: stacked macros apart, a clean detailed route and the
   first full sign-off run.
+* ``pnr-07.rst``: buffered ports, slew margin and hold pins before the
+  route; the sign-off run recorded in ``signoff.csv``.
