@@ -190,13 +190,15 @@ foreach {wrapper master orient} $macro_table {
   }
 }
 
-# Flush north, either at the core edge or under another macro of its column
+# Flush north, either at the core edge or the floorplan's stack gap of
+# 0.48 um under another macro of its column
+set stack_gap [expr {round(0.48 * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
   set flush [expr {[$core yMax] - [$box yMax] < $track_step}]
   foreach other $macros {
     set above [$other getBBox]
-    if {$other ne $inst && [$above yMin] == [$box yMax]
+    if {$other ne $inst && [$above yMin] - [$box yMax] == $stack_gap
         && [$above xMin] == [$box xMin] && [$above xMax] == [$box xMax]} {
       set flush 1
     }
@@ -220,7 +222,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
       miss "$names overlap"
     } elseif {$y_gap < 0 && $x_gap > 0 && $x_gap < $min_gap * $dbu} {
       miss "$names stand [um $x_gap] um apart in x"
-    } elseif {$x_gap < 0 && $y_gap > 0 && $y_gap < $min_gap * $dbu} {
+    } elseif {$x_gap < 0 && $y_gap > 0 && $y_gap < $min_gap * $dbu && $y_gap != $stack_gap} {
       miss "$names stand [um $y_gap] um apart in y"
     }
   }
