@@ -202,6 +202,56 @@ proc insert_delay {net name x y} {
 }
 
 # ----------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------
+
+# The tree builder hangs a few registers on a branch net, beside the tree
+# buffers of the level below, so that they miss the leaf buffer that every
+# other register has. In pnr-16 three of them (u_box2.phase_hot[0],
+# u_stats.threshold[8], u_frame_ctrl.take) arrived 22 to 24 ps before the
+# earliest leaf at SS. Each register on a net that also drives tree
+# buffers moves to the nearest leaf below that net.
+proc drives_tree_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set branch_registers [open $reports/clock_branch_registers.rpt w]
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![drives_tree_buffer $net]} {
+    continue
+  }
+  set leaves [lsearch -all -inline -not -exact [lsort -unique [leaf_nets $net]] $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_register $inst] || [llength $leaves] == 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      set distance [leaf_distance $leaf $x $y]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_registers
+    puts $branch_registers [format "%-50s %-40s to %-40s %6.1f um" [$inst getName] [$net getName] \
+      [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
+close $branch_registers
+puts "Registers moved from branch nets to leaves: $moved_registers"
+
+# ----------------------------------------------------------------------
 # Branch buffers beside their loads
 # ----------------------------------------------------------------------
 
@@ -339,9 +389,12 @@ close $balance
 # ----------------------------------------------------------------------
 
 # Each SRAM gets a clock buffer of its own beside its pin, which keeps the
-# 25 fF clock pin off the register leaves. It starts on the net above the
-# nearest leaf of its own clock, at the leaves' depth, and moves up the
-# tree below while the SRAM is clocked later than that clock's registers.
+# 25 fF clock pin off the register leaves. The tap is a BUFx12f: a BUFx8,
+# as at the leaves, took 56 ps into the pin against 40 ps for a leaf into
+# its 12 fF, so that every SRAM at the leaves' depth came late (pnr-16).
+# A tap starts on the net above the nearest leaf of its own clock, at the
+# leaves' depth, and moves up the tree below while the SRAM is clocked
+# later than that clock's registers.
 # The upper SRAMs of some columns have no register of their own clock
 # within 80 um. Hung on a leaf's feed, such a tap drew a long wire from
 # that net to the pin and came out 40 to 55 ps late (pnr-10), and moving
@@ -350,7 +403,7 @@ close $balance
 # level higher, beside the driver of the leaf's feed, which drives the
 # long wire to the tap at the pin: two buffers, as many as a register
 # has below that level.
-set tap_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set far_tap     [expr {round(40.0 * $dbu)}]
 set tap_feeds  [dict create]
@@ -414,8 +467,7 @@ set by_leaf [leaf_arrivals]
 set tap_tolerance 15.0
 set tap_last [dict create]
 set tap_done [dict create]
-set taps [open $reports/sram_clock_taps.rpt w]
-puts $taps [format "%-34s %-18s %9s %9s %9s  %s" sram clock "leaf (um)" "regs (ps)" "sram (ps)" "tap net"]
+set tap_log [open $reports/sram_clock_tap_moves.rpt w]
 for {set round 0} {$round < 8} {incr round} {
   set moved 0
   dict for {name entry} $tap_feeds {
@@ -425,14 +477,21 @@ for {set round 0} {$round < 8} {incr round} {
     set feed    [[$buffer findITerm A] getNet]
     set driver  [net_driver $feed]
 
-    # A move that did not bring the SRAM nearer its registers is undone,
-    # and the tap stays where it was
+    # A move that did not make the SRAM earlier is undone, and the tap
+    # stays where it was. One that overshoots is kept: an early SRAM
+    # gets delay buffers below, a late one has no remedy. Comparing the
+    # distances to the target (pnr-17) left the feed of
+    # u_stats.u_colstat1 one level down, 47 ps late, where one level up
+    # it came 43 ps early.
     if {[dict exists $tap_last $name]} {
-      lassign [dict get $tap_last $name] lower lower_error
+      lassign [dict get $tap_last $name] lower lower_error lower_x lower_y
       dict unset tap_last $name
-      if {abs($error) >= abs($lower_error)} {
+      puts $tap_log [format "%-34s round %d  %-40s %+7.1f ps (from %+7.1f ps)" $name $round \
+        [$feed getName] $error $lower_error]
+      if {$error >= $lower_error} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $lower
+        $buffer setLocation $lower_x $lower_y
         dict set tap_done $name 1
         incr moved
         continue
@@ -452,9 +511,19 @@ for {set round 0} {$round < 8} {incr round} {
       dict set tap_done $name 1
       continue
     }
+    # A feed buffer stands beside the driver of the net that it taps: in
+    # pnr-16 the feeds of the two u_stats column SRAMs were moved up to
+    # the root net of core_clk_regs but stayed beside a level-3 driver,
+    # 54 um away, and drew that stretch of wire onto the root net and
+    # another 54 um onto their own (60 ps of wire at SS).
+    lassign [$buffer getLocation] feed_x feed_y
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $higher
-    dict set tap_last $name [list $feed $error]
+    if {[string match clkbuf_sram_feed_* [$buffer getName]]} {
+      lassign [$higher_driver getLocation] higher_x higher_y
+      $buffer setLocation $higher_x $higher_y
+    }
+    dict set tap_last $name [list $feed $error $feed_x $feed_y]
     incr moved
   }
   if {$moved == 0} {
@@ -463,11 +532,61 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set by_leaf [leaf_arrivals]
 }
+
+# One tree level is 40 to 90 ps at an SRAM with a long feed, against
+# 15 ps of tolerance. An SRAM that the level left early gets delay buffers
+# in front of its feed or tap, beside it, while it stays more than half a
+# delay buffer before its registers. A BUFx4 there adds about 30 ps at
+# SS: with a limit of 6 ps, u_box1.u_raw3 went from -9.4 to +20.5 ps.
+set tap_pad_limit 15.0
+set tap_pads [dict create]
+proc pad_tap {buffer name} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set pad [odb::dbInst_create $::block $::delay_master $name]
+  set pad_net [odb::dbNet_create $::block "${name}_net"]
+  $pad_net setSigType CLOCK
+  $input disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  $input connect $pad_net
+  lassign [$buffer getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+}
+for {set round 0} {$round < 6} {incr round} {
+  set padded 0
+  dict for {name entry} $tap_feeds {
+    lassign $entry buffer net_name leaves distance
+    set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [mean_of_leaves $by_leaf $leaves]}]
+    if {$error >= -$tap_pad_limit} {
+      continue
+    }
+    dict incr tap_pads $name
+    pad_tap $buffer "clkdelay_sram_[dict get $tap_pads $name]_[string map {. _ [ _ ] _} $name]"
+    puts $tap_log [format "%-34s pad %d  at %+7.1f ps" $name [dict get $tap_pads $name] $error]
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set by_leaf [leaf_arrivals]
+}
+close $tap_log
+
+set taps [open $reports/sram_clock_taps.rpt w]
+puts $taps [format "%-34s %-18s %9s %9s %9s %5s  %s" sram clock "leaf (um)" "regs (ps)" "sram (ps)" pads "tap net"]
 dict for {name entry} $tap_feeds {
   lassign $entry buffer net_name leaves distance
-  puts $taps [format "%-34s %-18s %9.1f %9.1f %9.1f  %s" $name $net_name $distance \
-    [mean_of_leaves $by_leaf $leaves] [get_property [get_pins $name/clk] arrival_max_rise] \
-    [[[$buffer findITerm A] getNet] getName]]
+  set pads [expr {[dict exists $tap_pads $name] ? [dict get $tap_pads $name] : 0}]
+  set tap_net [[$buffer findITerm A] getNet]
+  for {set k 0} {$k < $pads} {incr k} {
+    set tap_net [[[net_driver $tap_net] findITerm A] getNet]
+  }
+  puts $taps [format "%-34s %-18s %9.1f %9.1f %9.1f %5d  %s" $name $net_name $distance \
+    [mean_of_leaves $by_leaf $leaves] [get_property [get_pins $name/clk] arrival_max_rise] $pads \
+    [$tap_net getName]]
 }
 close $taps
 
@@ -539,8 +658,10 @@ close $balance
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 # The pin that takes a chain's last flop to its scan_out port: the port
-# itself, or the input of the last of the buffers that serve only the
-# port. Moving it moves no functional load. In the first version the
+# itself, or the input of the last of the buffers and inverters that
+# serve only the port, as scan_loads in scan_chains.tcl walks them. An
+# inverter there stays in the path, so the port keeps its polarity, and
+# moving the pin moves no functional load. In the first version the
 # buffer nearest the flop was moved, and with it the functional loads
 # that it also drove: chains 11 and 14 of pnr-15 gave their last flops'
 # logic to other flops, and the sign-off's rtl and gatesim checks failed.
@@ -554,7 +675,7 @@ proc exit_load {index} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       break
     }
     set load [$driver findITerm A]
