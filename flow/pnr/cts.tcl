@@ -385,6 +385,81 @@ foreach gate $gates {
 close $balance
 
 # ----------------------------------------------------------------------
+# Leaf groups against the mean
+# ----------------------------------------------------------------------
+
+# The tree builder balances levels, not delays: in pnr-17 the 20 leaves
+# of core_clk_regs at the east edge arrived at 306 to 313 ps and those of
+# the west at 317 to 328 ps, against a mean of 329 ps. The leaves are
+# grouped by the buffer that drives their inputs, and a group that comes
+# more than half a delay buffer before the mean of every core_clk
+# register gets a delay buffer in front of that driver, beside it. A
+# BUFx4 into one buffer input adds about 15 ps at SS. Late groups are
+# left as they are, as for the clock gates.
+
+# A delay buffer in front of a clock buffer's input, beside it
+proc pad_tap {buffer name} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set pad [odb::dbInst_create $::block $::delay_master $name]
+  set pad_net [odb::dbNet_create $::block "${name}_net"]
+  $pad_net setSigType CLOCK
+  $input disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  $input connect $pad_net
+  lassign [$buffer getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+}
+
+proc core_leaf_nets {} {
+  set leaves [leaf_nets $::core_net]
+  foreach gate $::gates {
+    lappend leaves {*}[leaf_nets [[$gate findITerm GCLK] getNet]]
+  }
+  return [lsort -unique $leaves]
+}
+set group_pad_limit 8.0
+set group_pads [dict create]
+set group_log [open $reports/clock_group_balance.rpt w]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set by_leaf [leaf_arrivals]
+  set leaves  [core_leaf_nets]
+  set target  [mean_of_leaves $by_leaf $leaves]
+  set groups  [dict create]
+  foreach leaf $leaves {
+    set leaf_driver [net_driver $leaf]
+    set input [$leaf_driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"
+        || [catch {net_driver [$input getNet]} group_driver]
+        || ![string match BUF* [[$group_driver getMaster] getName]]} {
+      continue
+    }
+    dict lappend groups [$group_driver getName] $leaf
+  }
+  set padded 0
+  dict for {driver_name group} $groups {
+    set mean [mean_of_leaves $by_leaf $group]
+    puts $group_log [format "round %d  %-44s %3d leaves %7.1f ps against %7.1f ps" \
+      $round $driver_name [llength $group] $mean $target]
+    if {$target - $mean <= $group_pad_limit} {
+      continue
+    }
+    set driver [$block findInst $driver_name]
+    dict incr group_pads $driver_name
+    pad_tap $driver "clkdelay_group_[dict get $group_pads $driver_name]_[string map {. _ [ _ ] _} $driver_name]"
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+close $group_log
+puts "Leaf groups padded: [dict size $group_pads], delay buffers [tcl::mathop::+ 0 {*}[dict values $group_pads]]"
+
+# ----------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------
 
@@ -468,12 +543,23 @@ set tap_tolerance 15.0
 set tap_last [dict create]
 set tap_done [dict create]
 set tap_log [open $reports/sram_clock_tap_moves.rpt w]
+# The SRAMs' arrivals are read before a round changes anything: a net
+# edited in the round has no parasitics until the next estimate, and an
+# SRAM read after another's edit came out 44 ps off (pnr-18).
+proc sram_arrivals {names} {
+  set arrivals [dict create]
+  foreach name $names {
+    dict set arrivals $name [get_property [get_pins $name/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
 for {set round 0} {$round < 8} {incr round} {
   set moved 0
+  set sram_at [sram_arrivals [dict keys $tap_feeds]]
   dict for {name entry} $tap_feeds {
     lassign $entry buffer net_name leaves distance
     set target  [mean_of_leaves $by_leaf $leaves]
-    set error   [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $target}]
+    set error   [expr {[dict get $sram_at $name] - $target}]
     set feed    [[$buffer findITerm A] getNet]
     set driver  [net_driver $feed]
 
@@ -497,7 +583,13 @@ for {set round 0} {$round < 8} {incr round} {
         continue
       }
     }
+    # Only a feed moves up, and it moves with its net. A tap at the pin
+    # that moved up drew its wire onto the higher net: in pnr-17 the tap
+    # of u_stats.u_rowstat hung 110 um of wire on the level-2 net above
+    # 23 leaves, which came 15 to 40 ps after the other leaves of
+    # core_clk_regs.
     if {[dict exists $tap_done $name] || $error <= $tap_tolerance
+        || ![string match clkbuf_sram_feed_* [$buffer getName]]
         || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
@@ -540,25 +632,12 @@ for {set round 0} {$round < 8} {incr round} {
 # SS: with a limit of 6 ps, u_box1.u_raw3 went from -9.4 to +20.5 ps.
 set tap_pad_limit 15.0
 set tap_pads [dict create]
-proc pad_tap {buffer name} {
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  set pad [odb::dbInst_create $::block $::delay_master $name]
-  set pad_net [odb::dbNet_create $::block "${name}_net"]
-  $pad_net setSigType CLOCK
-  $input disconnect
-  [$pad findITerm A] connect $net
-  [$pad findITerm Y] connect $pad_net
-  $input connect $pad_net
-  lassign [$buffer getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-}
 for {set round 0} {$round < 6} {incr round} {
   set padded 0
+  set sram_at [sram_arrivals [dict keys $tap_feeds]]
   dict for {name entry} $tap_feeds {
     lassign $entry buffer net_name leaves distance
-    set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [mean_of_leaves $by_leaf $leaves]}]
+    set error [expr {[dict get $sram_at $name] - [mean_of_leaves $by_leaf $leaves]}]
     if {$error >= -$tap_pad_limit} {
       continue
     }
