@@ -557,16 +557,28 @@ work on delays that the route keeps.
   centroid, the deepest level first. The tree builder legalises a branch
   buffer that falls on a macro into the next channel, and that channel's
   leaves would otherwise hang on long wires.
+* A register that the tree builder hangs on a branch net, beside the
+  tree buffers of the level below, moves to the nearest leaf below that
+  net. Three such registers arrived 22 to 24 ps before the earliest leaf
+  in pnr-16.
 * Each clock gate's registers are compared with the free registers of
   ``core_clk``, and a gate whose registers arrive more than 12 ps early
   gets delay buffers on its output.
-* Each SRAM clock pin is taken off the tree builder and gets a ``BUFx8``
-  tap of its own beside the pin. The tap starts one level above the
-  nearest register leaf of its clock and moves up only while that brings
-  the SRAM nearer the mean arrival of its clock's registers, never onto a
-  clock gate's output. An SRAM more than 40 um from that leaf gets a
-  second buffer (``BUFx12f``) beside the driver one level higher, which
-  drives the long wire to the tap.
+* The leaves of ``core_clk`` are grouped by the buffer that drives their
+  inputs, and a group whose mean arrival is more than 13 ps before the
+  mean of all ``core_clk`` registers, taken before any pad, gets a
+  ``BUFx4`` delay buffer (21 to 27 ps at SS) in front of that driver, for
+  up to three rounds. Late groups are left as they are.
+* Each SRAM clock pin is taken off the tree builder and gets a
+  ``BUFx12f`` tap of its own beside the pin. The tap starts one level
+  above the nearest register leaf of its clock. An SRAM more than 40 um
+  from that leaf gets a second ``BUFx12f``, the feed, beside the driver
+  one level higher, which drives the long wire to the tap. A feed moves
+  up the tree, to the driver of the higher net, while that brings the
+  SRAM nearer the mean arrival of its clock's registers, never onto a
+  clock gate's output; a move is undone when the SRAM's error is no
+  smaller. An SRAM that stays more than 15 ps before its registers gets
+  ``BUFx4`` delay buffers in front of its feed or tap.
 * ``cfg_clk`` is delayed at its root until its mean arrival meets the mean
   ``core_clk`` arrival at the ``core_clk`` registers that exchange data
   with the register file (frame control and the four event holds).

@@ -393,9 +393,17 @@ close $balance
 # the west at 317 to 328 ps, against a mean of 329 ps. The leaves are
 # grouped by the buffer that drives their inputs, and a group that comes
 # more than half a delay buffer before the mean of every core_clk
-# register gets a delay buffer in front of that driver, beside it. A
-# BUFx4 into one buffer input adds about 15 ps at SS. Late groups are
-# left as they are, as for the clock gates.
+# register gets a delay buffer in front of that driver, beside it. Late
+# groups are left as they are, as for the clock gates.
+# A BUFx4 in front of a group's driver adds 21 to 27 ps at SS, and the
+# limit is half of that. The target is the mean before any pad: with
+# an 8 ps limit and a target taken again each round (pnr-20), each round
+# of pads raised the mean, the next round padded groups that had been
+# on target, and a group padded in the third round ended 36 ps after the
+# first target and set the largest insertion delay of the routed tree.
+# A pad also speeds the siblings of its group by a few ps, since its
+# input is smaller than the driver's, so the rounds go on while a group
+# is early.
 
 # A delay buffer in front of a clock buffer's input, beside it
 proc pad_tap {buffer name} {
@@ -420,14 +428,16 @@ proc core_leaf_nets {} {
   }
   return [lsort -unique $leaves]
 }
-set group_pad_limit 8.0
+set group_pad_limit 13.0
 set group_pads [dict create]
 set group_log [open $reports/clock_group_balance.rpt w]
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set by_leaf [leaf_arrivals]
   set leaves  [core_leaf_nets]
-  set target  [mean_of_leaves $by_leaf $leaves]
+  if {$round == 0} {
+    set target [mean_of_leaves $by_leaf $leaves]
+  }
   set groups  [dict create]
   foreach leaf $leaves {
     set leaf_driver [net_driver $leaf]
