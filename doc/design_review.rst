@@ -18,7 +18,10 @@ self-tests by their function in ``model/test_model.py``, and CI is the test
 command ``make ci``. A figure with a run name comes from that run's record
 or sign-off. The floorplan check was run on the placed database of pnr-09
 for this table, and the pnr-09 record does not list it. Where part of a fix
-has no cover, the cover says so.
+has no cover, the cover says so. The release run, pnr-21, ran every
+sign-off check and project check named below again on the released layout
+and passed them all; the figures of the table stay those of the runs that
+they name, and pnr-21's are in its record.
 
 .. table:: The table lists the findings of the first review.
 

@@ -481,7 +481,7 @@ but at least the width and the tallest column plus a 40 um corridor,
 rounded up to a block of eight 270 nm rows. The rounding takes the area
 0.4% above the target.
 
-Runs pnr-15 and pnr-16 used this outline. Their netlist keeps every RTL
+Runs pnr-15 to pnr-21 used this outline. Their netlist keeps every RTL
 register (section 7.6), and the RTL has no register that holds a
 constant or copies another. It has 6,795 flops and 7,348.8 um2 of
 standard cells, 1.5% under the frozen figure, which with the macros fill

@@ -65,6 +65,19 @@ pnr-15  61,991  6,795  flow  routed, fill  +22.4     0         +0.1   --        
 pnr-15  61,991  6,795  func  final         +22.0     0         +4.0   --        0    --
 pnr-16  61,991  6,795  flow  global route  -6.3      -0.022    -1.2   0         --   --
 pnr-16  61,991  6,795  func  final         +23.6     0         +5.2   --        0    --
+pnr-17  61,991  6,795  flow  global route  -10.2     --        +6.1   --        --   --
+pnr-18  61,991  6,795  flow  global route  -10.3     --        +6.2   --        --   --
+pnr-19  61,991  6,795  flow  clock tree    +6.5      0         +8.8   --        --   --
+pnr-19  61,991  6,795  flow  global route  +5.1      0         +6.3   0         --   --
+pnr-19  61,991  6,795  flow  routed, fill  +4.1      0         -7.3   --        0    --
+pnr-20  61,991  6,795  flow  clock tree    +6.5      0         +8.7   --        --   --
+pnr-20  61,991  6,795  flow  global route  -8.0      -0.031    +2.6   0         --   --
+pnr-20  61,991  6,795  flow  routed, fill  -0.6      -0.001    -2.4   --        0    --
+pnr-20  61,991  6,795  func  final         +6.2      0         +5.0   --        0    --
+pnr-21  61,991  6,795  flow  clock tree    +6.5      0         +8.8   --        --   --
+pnr-21  61,991  6,795  flow  global route  +5.9      0         +2.8   0         --   --
+pnr-21  61,991  6,795  flow  routed, fill  +19.7     0         +0.2   --        0    --
+pnr-21  61,991  6,795  func  final         +17.8     0         +1.0   --        0    --
 ======  ======  =====  ====  ============  ========  ========  =====  ========  ===  ==========
 
 2. Records
@@ -107,3 +120,14 @@ The records give the cause, the fix and the figures of each run.
 * ``pnr-16.rst``: the closure run from a clean clone and release 1.0;
   every sign-off check passes, and the project's clock skew and model
   checks stand open.
+* ``pnr-17.rst``: registers on branch nets moved to leaves and stronger
+  SRAM taps, stopped after fill (skew with the SRAM pins 94.6 ps).
+* ``pnr-18.rst``: SRAM tap moves undone only when no better, and delay
+  pads for early SRAMs (skew 55.6 ps after fill); cut off in the ECO.
+* ``pnr-19.rst``: the tree stage of pnr-18 from a clean clone on the
+  replaced machine, stopped in the ECO (skew 71.1 ps after fill).
+* ``pnr-20.rst``: early leaf groups padded against a moving mean; SIGNOFF
+  PASS, and the clock check failed on skew 63.3 ps and insertion 406.1 ps.
+* ``pnr-21.rst``: the closure run from a clean clone and release 1.0;
+  SIGNOFF PASS and every own check passes (skew 50.7 ps, insertion
+  390.4 ps).
