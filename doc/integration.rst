@@ -363,10 +363,13 @@ In pnr-21 every compared arc of the five models came within 0.96 ps of
 the database, against a tolerance of 2 ps.
 
 The models carry no derate. Against the database with the 5% derates of
-the constraints and the 10% derate of the SRAMs' typical views, their arcs
-at SS are 17 to 26 ps optimistic, and the early clock-to-output that the
-SoC's hold check uses is about 36 ps late, so the SoC must keep that
-margin when it times the block by its models (pnr-09).
+the constraints and the 10% derate of the SRAMs' typical views, the
+``func`` model's arcs at SS are 18 to 27 ps optimistic, and the early
+clock-to-output that the SoC's hold check uses is 38 to 44 ps late (17
+to 21 ps late even without the derates), so the SoC must keep that
+margin when it times the block by its models. These figures come from
+pnr-21's final database, read by the reference script of ``make
+check-views`` with the derates kept, for the six ports of that check.
 
 In ``shift`` mode the constraints hold ``scan_en`` at 1, and OpenSTA then
 passes no rising clock edge through the six clock gates, whose test

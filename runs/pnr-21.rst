@@ -136,6 +136,9 @@ build with the file just written (22 of 22 items). The sign-off run of
 ``make signoff`` itself had compared the build with pnr-16's figures
 and passed.
 
-Not checked in this run: the models' margin against the derated
-database (integration notes, section 10, still gives pnr-09's figure),
-and any DRC window outside the 102 of 506 that the sign-off drew.
+After the run, the reference script of ``make check-views`` was run on
+the final database with the derates kept, against the ``func`` model at
+SS: the model's arcs came 17.8 to 27.0 ps optimistic and its early
+clock-to-output 38.5 to 44.2 ps late (16.7 to 20.8 ps without the
+derates), which the integration notes give in section 10. Not checked:
+any DRC window outside the 102 of 506 that the sign-off drew.
