@@ -3,9 +3,9 @@
 .. SRAM tap undo rule and delay pads, stopped by a machine shutdown
 .. ----------------------------------------------------------------------
 
-=====================================================================
+===================================================================
 pnr-18: SRAM taps undone only when no better, and padded when early
-=====================================================================
+===================================================================
 
 1. Run
 ======

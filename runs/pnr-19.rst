@@ -3,9 +3,9 @@
 .. Tree stage of commit 9996df0 from a clean clone, stopped in the ECO
 .. ----------------------------------------------------------------------
 
-===========================================================
+=============================================================
 pnr-19: SRAM taps of pnr-18 from a clean clone, stopped early
-===========================================================
+=============================================================
 
 1. Run
 ======

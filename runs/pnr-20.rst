@@ -3,9 +3,9 @@
 .. Leaf groups padded against a moving mean, from a clean clone
 .. ----------------------------------------------------------------------
 
-======================================================================
+====================================================================
 pnr-20: early leaf groups padded, SIGNOFF PASS, clock targets missed
-======================================================================
+====================================================================
 
 1. Run
 ======

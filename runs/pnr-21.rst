@@ -3,9 +3,9 @@
 .. Closure run from a clean clone: SIGNOFF PASS and every own check
 .. ----------------------------------------------------------------------
 
-================================================================
+===============================================================
 pnr-21: closure run, SIGNOFF PASS with every own check, release
-================================================================
+===============================================================
 
 1. Run
 ======
