@@ -141,6 +141,21 @@ proc leaf_distance {net x y} {
   return $nearest
 }
 
+# The leaf among leaves nearest a point, and its distance: the first one
+# wins a tie, and an empty list gives an empty leaf
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set distance [leaf_distance $leaf $x $y]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -232,15 +247,7 @@ foreach net [$block getNets] {
       continue
     }
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      set distance [leaf_distance $leaf $x $y]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf $leaves $x $y] best best_distance
     $iterm disconnect
     $iterm connect $best
     incr moved_registers
@@ -478,8 +485,7 @@ puts "Leaf groups padded: [dict size $group_pads], delay buffers [tcl::mathop::+
 # as at the leaves, took 56 ps into the pin against 40 ps for a leaf into
 # its 12 fF, so that every SRAM at the leaves' depth came late (pnr-16).
 # A tap starts on the net above the nearest leaf of its own clock, at the
-# leaves' depth, and moves up the tree below while the SRAM is clocked
-# later than that clock's registers.
+# leaves' depth, and stays there.
 # The upper SRAMs of some columns have no register of their own clock
 # within 80 um. Hung on a leaf's feed, such a tap drew a long wire from
 # that net to the pin and came out 40 to 55 ps late (pnr-10), and moving
@@ -487,7 +493,8 @@ puts "Leaf groups padded: [dict size $group_pads], delay buffers [tcl::mathop::+
 # SRAM more than 40 um from its nearest leaf gets a second buffer, one
 # level higher, beside the driver of the leaf's feed, which drives the
 # long wire to the tap at the pin: two buffers, as many as a register
-# has below that level.
+# has below that level. The feed moves up the tree below while the SRAM
+# is clocked later than that clock's registers.
 set tap_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set far_tap     [expr {round(40.0 * $dbu)}]
@@ -498,15 +505,8 @@ foreach entry $macro_clocks {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf [lsort -unique [leaf_nets [$block findNet $net_name]]] {
-    set distance [leaf_distance $leaf $pin_x $pin_y]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf [lsort -unique [leaf_nets [$block findNet $net_name]]] $pin_x $pin_y] \
+    best best_distance
   if {$best eq ""} {
     error "no register leaf below $net_name for [$inst getName]"
   }
@@ -621,10 +621,8 @@ for {set round 0} {$round < 8} {incr round} {
     lassign [$buffer getLocation] feed_x feed_y
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $higher
-    if {[string match clkbuf_sram_feed_* [$buffer getName]]} {
-      lassign [$higher_driver getLocation] higher_x higher_y
-      $buffer setLocation $higher_x $higher_y
-    }
+    lassign [$higher_driver getLocation] higher_x higher_y
+    $buffer setLocation $higher_x $higher_y
     dict set tap_last $name [list $feed $error $feed_x $feed_y]
     incr moved
   }
