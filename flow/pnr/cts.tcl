@@ -125,6 +125,17 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Nets in name order, each once. Sorted by their handles, which follow
+# memory addresses, the leaves came in another order on a rerun, which
+# broke ties in the nearest-leaf searches and turned two cells.
+proc by_name {nets} {
+  set named {}
+  foreach net $nets {
+    lappend named [list [$net getName] $net]
+  }
+  return [lmap entry [lsort -unique -index 0 $named] {lindex $entry 1}]
+}
+
 # Distance from a point to the nearest register on a leaf net
 proc leaf_distance {net x y} {
   set nearest ""
@@ -240,7 +251,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![drives_tree_buffer $net]} {
     continue
   }
-  set leaves [lsearch -all -inline -not -exact [lsort -unique [leaf_nets $net]] $net]
+  set leaves [lsearch -all -inline -not -exact [by_name [leaf_nets $net]] $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![is_register $inst] || [llength $leaves] == 0} {
@@ -433,7 +444,7 @@ proc core_leaf_nets {} {
   foreach gate $::gates {
     lappend leaves {*}[leaf_nets [[$gate findITerm GCLK] getNet]]
   }
-  return [lsort -unique $leaves]
+  return [by_name $leaves]
 }
 set group_pad_limit 13.0
 set group_pads [dict create]
@@ -505,7 +516,7 @@ foreach entry $macro_clocks {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [nearest_leaf [lsort -unique [leaf_nets [$block findNet $net_name]]] $pin_x $pin_y] \
+  lassign [nearest_leaf [by_name [leaf_nets [$block findNet $net_name]]] $pin_x $pin_y] \
     best best_distance
   if {$best eq ""} {
     error "no register leaf below $net_name for [$inst getName]"
@@ -901,7 +912,6 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Tree, tie and repair cells join the supply nets
@@ -933,4 +943,4 @@ foreach entry $macro_clocks {
 }
 close $arrivals
 
-write_db $pnr_dir/5_cts.odb
+write_db $pnr_dir/5_1_cts.odb

@@ -28,7 +28,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # ----------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------
@@ -101,4 +100,4 @@ utl::teeFileEnd
 global_connect
 report_design_area
 
-write_db $pnr_dir/3_place.odb
+write_db $pnr_dir/3_3_place_repair.odb
