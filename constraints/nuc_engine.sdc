@@ -56,6 +56,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test mode
 # ----------------------------------------------------------------------
 
+# Loads of scan_en past its buffer tree
+proc scan_en_loads {net} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            lappend loads {*}[scan_en_loads [get_nets -of_objects $output]]
+        } else {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
 if {$::sdc_mode eq "func"} {
     # Functional mode holds scan_en and test_mode low: scan muxes select
     # functional data, clock gates follow their enables and the reset
@@ -63,10 +78,21 @@ if {$::sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$::sdc_mode eq "shift"} {
-    # Shift mode holds scan_en and test_mode high: chains shift, clock gates
-    # are open and the reset pins bypass their synchronizers.
-    set_case_analysis 1 [get_ports scan_en]
+    set scan_en_held {}
+    foreach pin [scan_en_loads [get_nets scan_en]] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend scan_en_held $pin
+        }
+    }
+
+    # Shift mode holds test_mode high, so the reset pins bypass their
+    # synchronizers, and scan_en high at every load but the test enables of
+    # the six clock gates, so chains shift. A constant 1 on an ICG's SE
+    # removes its rising CLK to GCLK arc in OpenSTA, which would leave every
+    # register behind the gates unclocked. The timer passes the clock through
+    # a gate whose SE is free, and scan_en keeps its timing into the gates.
     set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 $scan_en_held
 }
 
 # ----------------------------------------------------------------------

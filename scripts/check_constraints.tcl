@@ -80,26 +80,6 @@ try {
   }
   close $channel
 
-  # Shift mode holds scan_en at 1. OpenSTA then disables the rising CLK to
-  # GCLK arc of the ICGx cells and no gated register sees a rising edge, so
-  # the constant is moved from the port onto the scan flops' SE pins.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_name $pin] eq "SE"} {
-          lappend scan_enables $pin
-        }
-      }
-    }
-    if {[llength $scan_enables] == 0} {
-      give_up "no SE pins of SDFH cells for shift mode"
-    }
-    set_case_analysis 1 $scan_enables
-    puts "note  shift mode: scan_en held on [llength $scan_enables] SE pins, not at the port"
-  }
-
 # ----------------------------------------------------------------------
 # Endpoints and ports
 # ----------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 # Usage: CHECK_MODE=func CHECK_LIBERTY="<SS Liberty files>"
 #        sta -no_init -no_splash -exit check_view_sdc.tcl
-# Reads nuc_engine.v and nuc_engine_<mode>.sdc from VIEW_DIR (build/views
+# Reads nuc_engine.v, nuc_engine.spef and nuc_engine_<mode>.sdc from VIEW_DIR (build/views
 # by default) in a fresh OpenSTA session.
 
 proc fail {text} {
@@ -35,13 +35,16 @@ set views_dir [setting VIEW_DIR $root/build/views]
 set liberty   [setting CHECK_LIBERTY ""]
 set netlist   $views_dir/nuc_engine.v
 set sdc_file  [setting CHECK_SDC $views_dir/nuc_engine_$mode.sdc]
+set spef      $views_dir/nuc_engine.spef
 set title     "check_view_sdc [file tail $sdc_file] as $mode"
 
 # Mode values of the specification: core_clk period in ps, cfg_clk
-# divider, and the level of scan_en and test_mode
+# divider, the case values of scan_en and test_mode at their ports, and
+# the level at the scan flops' and the clock gates' SE pins. In shift the
+# gates' SE stays free (X), or OpenSTA passes no rising edge through them.
 set expected {
-  func  {period 943   divide 2 scan_en 0 test_mode 0}
-  shift {period 10000 divide 1 scan_en 1 test_mode 1}
+  func  {period 943   divide 2 scan_en 0 test_mode 0 flop_se 0 gate_se 0}
+  shift {period 10000 divide 1 scan_en X test_mode 1 flop_se 1 gate_se X}
 }
 
 if {$mode ni [dict keys $expected]} {
@@ -147,6 +150,60 @@ puts [format "%s: core_clk %.1f ps, cfg_clk %.1f ps, scan_en %s, test_mode %s" $
         [sta::pin_case_logic_value [sta::find_pin test_mode]]]
 
 # ----------------------------------------------------------------------
+# Scan enables and clocked registers
+# ----------------------------------------------------------------------
+
+foreach {kind pattern} {flop SDFH* gate ICG*} {
+  set cells [get_cells -filter "ref_name =~ $pattern" *]
+  if {[llength $cells] == 0} {
+    fail "no $pattern cells in the netlist"
+  }
+  set levels [dict create]
+  foreach pin [get_pins -of_objects $cells -filter "lib_pin_name == SE"] {
+    dict incr levels [sta::pin_sim_logic_value $pin]
+  }
+  set want [dict get $expected $mode ${kind}_se]
+  dict for {level count} $levels {
+    if {$level ne $want} {
+      miss "$count SE pins of $pattern cells at $level, expected $want"
+    }
+  }
+  puts "$kind SE pins: [join [lmap {level count} $levels {format "%d at %s" $count $level}] {, }]"
+}
+
+# A register behind a gate that passes no rising edge has no arrival
+set registers [all_registers]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  miss "[llength $unclocked] of [llength $registers] registers see no rising clock edge, as [lindex $unclocked 0]"
+}
+puts "registers clocked: [expr {[llength $registers] - [llength $unclocked]}] of [llength $registers]"
+
+# ----------------------------------------------------------------------
+# Worst slack on the view SPEF
+# ----------------------------------------------------------------------
+
+# Shown for the run record against the sign-off's figures, not judged
+if {[file isfile $spef]} {
+  quiet_read "SPEF" {
+    read_spef $::spef
+  }
+  foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+    puts [format "worst %s %.1f ps at %s" $check [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+  }
+} else {
+  miss "no SPEF $spef"
+}
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
@@ -154,4 +211,4 @@ if {$misses > 0} {
   puts "FAIL  $title: $misses misses"
   exit 1
 }
-puts "PASS  $title: read back without a message, clocks and case values of the mode"
+puts "PASS  $title: read back without a message, clocks, case values and scan enables of the mode, every register clocked"

@@ -92,9 +92,6 @@ set ::env(SIGNOFF_MODE) $mode
 read_db $odb_file
 read_spef $spef
 read_sdc_ideal_drivers $sdc_file
-if {$mode eq "shift"} {
-  hold_shift_past_gates
-}
 
 # write_timing_model sets the derates aside, and clock uncertainty is a
 # constraint of the top, so both are left out here too.

@@ -24,9 +24,5 @@ read_db $::env(PNR_DIR)/final.odb
 read_spef $::env(PNR_DIR)/final.spef
 read_sdc_ideal_drivers $::env(PNR_SDC)
 
-if {$mode eq "shift"} {
-  hold_shift_past_gates
-}
-
 write_timing_model -library_name nuc_engine_${mode}_$corner -cell_name nuc_engine \
   $views_dir/nuc_engine_${mode}_$corner.lib

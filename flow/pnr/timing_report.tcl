@@ -8,15 +8,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 load_routed $::env(TIMING_ODB) $::env(TIMING_SPEF)
 
-# In shift mode OpenSTA passes no clock edge through a clock gate whose
-# test enable is held at 1, where the sign-off times those registers
-# (pnr-12: hold 31.4 ps here against 12.0 ps at SS). scan_en is held at
-# the gates' other loads instead, as for the shift models.
-if {$::env(SIGNOFF_MODE) eq "shift"} {
-  source [file join [file dirname [info script]] model_setup.tcl]
-  hold_shift_past_gates
-}
-
 set prefix  $::env(TIMING_OUT)
 set corner  [string toupper $corner_names]
 set mode    $::env(SIGNOFF_MODE)
