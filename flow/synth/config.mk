@@ -54,6 +54,10 @@ export ABC_AREA               = 0
 # their file names relative to the working folder of the run.
 export SYNTH_REPEATABLE_BUILD = 1
 
+# Pass-through connections stay assign statements, and synth.sh turns
+# them into buffers in a fixed order (insert_buffers.py)
+export SYNTH_INSBUF = 0
+
 # The stock full- and half-adder map gives slow ripple chains at this
 # period. Without it, adders become carry-lookahead networks, and skipping
 # Yosys's generic ABC pass keeps that structure for the timing-driven

@@ -25,7 +25,7 @@ dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 sources=$(python3 "$root/flow/synth/rtl_files.py" "$root" files "$design_json")
 inputs="$design_json $sources $root/constraints/nuc_engine.sdc $root/flow/synth/config.mk
         $root/flow/synth/synth.sh $root/flow/synth/rtl_files.py $root/flow/synth/cell_report.tcl
-        $root/flow/synth/keep_registers.tcl
+        $root/flow/synth/keep_registers.tcl $root/flow/synth/insert_buffers.py
         $root/build/platform/asap7.sha256"
 digest=$( { for file in $inputs; do echo "${file#"$root"/}"; sha256sum <"$file"; done
             echo "$dont_use"; echo "$FLOW_HOME"; yosys -V; openroad -version; } | sha256sum | cut -d' ' -f1)
@@ -42,19 +42,40 @@ mkdir -p "$work"
 # Yosys runs on one thread. With its thread pool, the same inputs gave a
 # new order of the pass-through buffers, and so new instance names, on
 # every run.
-env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL \
-    YOSYS_MAX_THREADS=1 \
-    make -f "$FLOW_HOME/Makefile" \
-    DESIGN_CONFIG="$root/flow/synth/config.mk" \
-    NUC_ROOT="$root" \
-    NUC_DESIGN_JSON="$design_json" \
-    WORK_HOME="$work" \
-    FLOW_VARIANT="$variant" \
-    NUM_CORES="$threads" \
-    YOSYS_EXE="$(command -v yosys)" \
-    OPENROAD_EXE="$(command -v openroad)" \
-    DONT_USE_CELLS="$dont_use" \
-    synth
+orfs() {
+    env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL \
+        YOSYS_MAX_THREADS=1 \
+        make -f "$FLOW_HOME/Makefile" \
+        DESIGN_CONFIG="$root/flow/synth/config.mk" \
+        NUC_ROOT="$root" \
+        NUC_DESIGN_JSON="$design_json" \
+        WORK_HOME="$work" \
+        FLOW_VARIANT="$variant" \
+        NUM_CORES="$threads" \
+        YOSYS_EXE="$(command -v yosys)" \
+        OPENROAD_EXE="$(command -v openroad)" \
+        DONT_USE_CELLS="$dont_use" \
+        "$@"
+}
+
+orfs "$results/1_2_yosys.v"
+
+# Pass-through buffers
+# Yosys's splitnets orders the wires it splits by memory address, and the
+# heap layout moves with the length of paths and with the locale, so
+# Yosys's own buffers were numbered in another order in another folder
+# or on another machine. Yosys leaves these connections as assign
+# statements (SYNTH_INSBUF=0), and they become buffers here, sorted by
+# the net they drive.
+buffer=$(orfs print-MIN_BUF_CELL_AND_PORTS | sed -n 's/^MIN_BUF_CELL_AND_PORTS: *//p')
+if [[ $(wc -w <<<"$buffer") -ne 3 ]]; then
+    echo "synth: no buffer cell and pins from ORFS (MIN_BUF_CELL_AND_PORTS '$buffer')" >&2
+    exit 1
+fi
+# shellcheck disable=SC2086
+python3 "$root/flow/synth/insert_buffers.py" "$results/1_2_yosys.v" --buffer $buffer
+
+orfs synth
 
 cp "$results/1_2_yosys.v" "$out/nuc_engine.v"
 cp "$results/1_synth.odb" "$out/nuc_engine.odb"
