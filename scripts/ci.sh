@@ -91,6 +91,9 @@ check platform       make platform
 # Reference model and vectors
 check model          python3 model/test_model.py
 
+# Pass-through buffers of synthesis on bad netlists
+check buffers-bad    tests/insert_buffers_fails.sh
+
 # Testbench, coverage and mutants on the RTL, beside the flow
 start bench          "${signoff_cores[@]}" signoff run signoff/nuc_engine.toml \
                        --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
