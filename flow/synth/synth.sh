@@ -60,6 +60,17 @@ orfs() {
 
 orfs "$results/1_2_yosys.v"
 
+# Source attributes
+# SYNTH_REPEATABLE_BUILD drops those of the RTL, but Yosys's techmap
+# writes its own, which name techmap.v by the folder Yosys is installed
+# in. They are deleted, so that an installation elsewhere writes the same
+# netlist.
+sed -i '/^ *(\* src = ".*" \*)$/d' "$results/1_2_yosys.v"
+if grep -q 'src = ' "$results/1_2_yosys.v"; then
+    echo "synth: a source attribute is left in 1_2_yosys.v" >&2
+    exit 1
+fi
+
 # Pass-through buffers
 # Yosys's splitnets orders the wires it splits by memory address, and the
 # heap layout moves with the length of paths and with the locale, so
