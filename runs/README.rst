@@ -131,3 +131,5 @@ The records give the cause, the fix and the figures of each run.
 * ``pnr-21.rst``: the closure run from a clean clone and release 1.0;
   SIGNOFF PASS and every own check passes (skew 50.7 ps, insertion
   390.4 ps).
+* ``repro-02.rst``: one netlist in any folder, locale and Yosys install,
+  with the pass-through buffers of synthesis in sorted order.

@@ -39,9 +39,8 @@ fi
 rm -rf "$work" "$out/nuc_engine.v" "$out/nuc_engine.odb" "$out/nuc_engine.sdc" "$out/inputs.sha256"
 mkdir -p "$work"
 
-# Yosys runs on one thread. With its thread pool, the same inputs gave a
-# new order of the pass-through buffers, and so new instance names, on
-# every run.
+# Yosys runs on one thread. With its thread pool, the heap layout and so
+# any order that follows memory addresses can change from run to run.
 orfs() {
     env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL \
         YOSYS_MAX_THREADS=1 \
