@@ -20,6 +20,11 @@ class NetlistError(Exception):
     pass
 
 
+# An escaped name keeps the space that ends it
+def escaped(name):
+    return name + " " if name.startswith("\\") else name
+
+
 def tokens(text):
     position = 0
     found = []
@@ -31,11 +36,6 @@ def tokens(text):
         found.append(escaped(match.group(1)))
         position = match.end()
     return found
-
-
-# An escaped name keeps the space that ends it
-def escaped(name):
-    return name + " " if name.startswith("\\") else name
 
 
 def bit_name(name, index):
@@ -98,13 +98,13 @@ def insert(text, cell, input_pin, output_pin):
     for statement in text.split(";"):
         match = DECLARATION.match(statement.strip())
         if match:
-            kind, high, low, name = match.groups()
+            _, high, low, name = match.groups()
             name = escaped(name)
             widths[name] = None if high is None else (int(high), int(low))
 
     pairs = []
     for match in ASSIGN.finditer(text):
-        if "=" not in match.group(1) or match.group(1).count("=") != 1:
+        if match.group(1).count("=") != 1:
             raise NetlistError(f"cannot read assign '{match.group(1).strip()[:80]}'")
         left, right = match.group(1).split("=")
         left_bits, right_bits = bits(left, widths), bits(right, widths)
@@ -122,7 +122,7 @@ def insert(text, cell, input_pin, output_pin):
     # sorted driven nets, so that no memory order of Yosys reaches them
     number = max((int(value) for value in NUMBERED.findall(text)), default=0)
     instances = []
-    for left, right in sorted(pairs, key=lambda pair: sort_key(pair[0])):
+    for left, right in sorted(pairs, key=lambda pair: (sort_key(pair[0]), pair[0])):
         number += 1
         instances.append(f"  {cell} _{number}_ (\n    .{input_pin}({right}),\n    .{output_pin}({left})\n  );\n")
 
