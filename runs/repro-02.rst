@@ -113,11 +113,13 @@ relative to the first run of its group.
    Third clone, ``LANG``, ``TERM`` and ``TZ`` set, ``setarch -R``, 4 threads   dd9004a  38887c09
    ``make synth`` in the clone, 2 threads                                      0af4c11  6af88c18
    Fourth clone, path +58, Yosys from another folder, ``LC_ALL=C``, 2 threads  0af4c11  6af88c18
+   ``make synth`` in the clone, 4 threads                                      038bb7f  6af88c18
    ==========================================================================  =======  ========
 
-The last five runs wrote one database (22c8e256) and one cell report.
-Commit 2bec3b3 brings the sorted buffers and 0af4c11 the deletion of the
-``src`` attributes. The thread count of synthesis is that of OpenROAD,
+The last six runs wrote one database (22c8e256) and one cell report.
+Commit 2bec3b3 brings the sorted buffers, 0af4c11 the deletion of the
+``src`` attributes, and 038bb7f a tie-break of the sort that changes no
+netlist here. The thread count of synthesis is that of OpenROAD,
 since Yosys runs on one thread, and it did not change the netlist. One
 run of the Yosys steps with ``YOSYS_MAX_THREADS=4``, followed by the
 deletion and the buffer step of 0af4c11, also gave 6af88c18. The thread
