@@ -20,7 +20,7 @@ Yosys work folder of each run had a path of its own length. The
 canonicalized RTLIL (``1_1_yosys_canonicalize.rtlil``) was bced6978 in
 all thirteen.
 
-Every netlist held the same 441,971 lines, and every statement but the
+Every netlist held 441,971 lines, and every statement but the
 pass-through buffers was the same and in the same place. The 4,601
 buffers that Yosys's ``insbuf`` adds (``_94595_`` to ``_99195_``) joined
 the same pairs of nets, under other numbers. The content was the same,
@@ -63,12 +63,12 @@ lines:
 ======
 
 Yosys writes the pass-through connections as assign statements
-(``SYNTH_INSBUF=0``). ``flow/synth/insert_buffers.py`` turns them into
-the same buffer cell that ORFS uses (``MIN_BUF_CELL_AND_PORTS``),
+(``SYNTH_INSBUF=0``). ``synth.sh`` deletes the ``src`` attributes and
+fails if one is left. ``flow/synth/insert_buffers.py`` then turns the
+assigns into the buffer cell that ORFS uses (``MIN_BUF_CELL_AND_PORTS``),
 numbered on from the highest number in the netlist in the order of the
-nets they drive. ``synth.sh`` then deletes the ``src`` attributes, fails if
-one is left, and has ORFS write the database from the new netlist. The
-step takes 1.4 s. ``tests/insert_buffers_fails.sh`` runs in CI. It gives
+nets they drive, and ORFS writes the database from the new netlist. The
+buffer step takes 1.4 s. ``tests/insert_buffers_fails.sh`` runs in CI. It gives
 one netlist for two orders of the same assigns and fails on a constant,
 unequal widths, an undeclared net, a net driven twice, an operator, two
 modules and a missing file. With the sort taken out of the script, its
