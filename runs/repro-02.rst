@@ -122,9 +122,9 @@ Commit 2bec3b3 brings the sorted buffers, 0af4c11 the deletion of the
 netlist here. The thread count of synthesis is that of OpenROAD,
 since Yosys runs on one thread, and it did not change the netlist. One
 run of the Yosys steps with ``YOSYS_MAX_THREADS=4``, followed by the
-deletion and the buffer step of 0af4c11, also gave 6af88c18. The thread
-pool that moved the netlist in repro-01 did so through the same buffer
-order. Yosys still runs on one thread, which keeps any other order that
+deletion and the buffer step of 0af4c11, also gave 6af88c18, so the
+thread pool most likely moved the netlist of repro-01 through the same
+buffer order. Yosys still runs on one thread, which keeps any other order that
 follows addresses the same from run to run.
 
 4. Not run and still open
@@ -139,4 +139,5 @@ of the synthesis digest, but two builds with one version string are not
 told apart.
 
 The netlist of commit 0af4c11 is not pnr-21's, and no layout has been
-built from it. Release 1.0 stays the layout of commit 9b97084.
+built from it. ``make ci`` was not run. The new test ran on its own and
+gave 10 passed, 0 failed. Release 1.0 stays the layout of commit 9b97084.
