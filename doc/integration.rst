@@ -170,10 +170,13 @@ every output driving 10 fF.
    ``scan_*``, ``test_mode``               north  ``core_clk``  471.5 ps    5,000 ps
    ======================================  =====  ============  ==========  ==========
 
-In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and every
-test port has half the ``core_clk`` period. In ``shift`` mode both are held
-at 1, both clocks have the 10 ns scan period and every port has half of
-it. The reset pins have no budget (section 4).
+In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0 on their
+ports, and every test port has half the ``core_clk`` period. In ``shift``
+mode ``test_mode`` is held at 1 on its port and ``scan_en`` at 1 on every
+load past its buffers except the test enables of the six clock gates, so
+that the clock passes the gates in every timer (section 10). Both clocks
+have the 10 ns scan period and every port has half of it. The reset pins
+have no budget (section 4).
 
 6. Power
 ========
