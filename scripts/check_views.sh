@@ -52,8 +52,8 @@ done
 # Timing model of each mode and corner
 # ----------------------------------------------------------------------
 
-# The figures of the routed database come from OpenROAD, the model is
-# read back in OpenSTA, one session at a time.
+# The figures of the routed database come from OpenROAD. The models are
+# read back in OpenSTA as a min and max pair, then each on its own.
 for model in "${models[@]}"; do
     mode=${model%:*}
     corner=${model#*:}
@@ -61,7 +61,13 @@ for model in "${models[@]}"; do
     step "reference_$name" env CHECK_MODE="$mode" CHECK_CORNER="$corner" \
         CHECK_WORK="$work/$name" CHECK_LIBERTY="${liberty//_SS_/_${corner}_}" \
         "${openroad[@]}" "$root/scripts/view_model_reference.tcl" || continue
-    step "model_$name" env CHECK_MODEL="$views/nuc_engine_$name.lib" CHECK_WORK="$work/$name" \
+    late=$views/nuc_engine_$name.lib
+    early=$views/nuc_engine_${name}_early.lib
+    step "model_$name" env CHECK_MODEL_LATE="$late" CHECK_MODEL_EARLY="$early" CHECK_WORK="$work/$name" \
+        "${sta[@]}" "$root/scripts/check_view_model.tcl"
+    step "model_${name}_late" env CHECK_MODEL_LATE="$late" CHECK_WORK="$work/$name" \
+        "${sta[@]}" "$root/scripts/check_view_model.tcl"
+    step "model_${name}_early" env CHECK_MODEL_EARLY="$early" CHECK_WORK="$work/$name" \
         "${sta[@]}" "$root/scripts/check_view_model.tcl"
 done
 
@@ -73,4 +79,4 @@ if [[ ${#failed[@]} -gt 0 ]]; then
     echo "FAIL  check_views: ${failed[*]} (logs in $work)"
     exit 1
 fi
-echo "PASS  check_views: ${#modes[@]} SDC and ${#models[@]} timing models read back (logs in $work)"
+echo "PASS  check_views: ${#modes[@]} SDC and ${#models[@]} timing model pairs read back (logs in $work)"
