@@ -14,7 +14,8 @@ openroad=(openroad -exit -no_init -no_splash -threads 2)
 sta=(sta -no_init -no_splash -exit)
 mkdir -p "$work"
 
-for file in nuc_engine.v nuc_engine_func.sdc nuc_engine_shift.sdc nuc_engine_func_SS.lib nuc_engine_func_FF.lib; do
+for file in nuc_engine.v nuc_engine_func.sdc nuc_engine_shift.sdc nuc_engine_func_SS.lib \
+            nuc_engine_func_SS_early.lib nuc_engine_func_FF.lib nuc_engine_func_FF_early.lib; do
     if [[ ! -f $views/$file ]]; then
         echo "missing $views/$file: run make views first"
         echo "0 passed, 1 failed"
@@ -32,9 +33,13 @@ fi
 # ----------------------------------------------------------------------
 
 # renamed: the func SDC with its cfg_clk reference register renamed.
-# setup: the func SS model with 20 ps more setup on pix_tdata[0].
-# no_arc: the func SS model without the clock-to-output of scan_out[0],
-# as a shift model written with scan_en held at the gates would be.
+# setup: the late func SS model with 20 ps more setup on pix_tdata[0].
+# no_arc: the late func SS model without the clock-to-output of
+# scan_out[0], as a shift model written with scan_en held at the gates
+# would be.
+# late, early, hold: 3 ps optimism each, on the late clock-to-output of
+# base_tdata[0] (late model), its early one (early model) and the hold of
+# pix_tdata[0] (late model, judged when it is read on its own).
 python3 - "$views" "$work" <<'PY'
 import re
 import sys
@@ -47,7 +52,8 @@ if count == 0:
     sys.exit("no reference register u_regfile.live_window[27] in the func SDC")
 open(f"{work}/renamed.sdc", "w").write(renamed)
 
-model = open(f"{views}/nuc_engine_func_SS.lib").read()
+late = open(f"{views}/nuc_engine_func_SS.lib").read()
+early = open(f"{views}/nuc_engine_func_SS_early.lib").read()
 
 def pin_block(text, pin):
     start = text.index(f'pin("{pin}")')
@@ -58,18 +64,29 @@ def pin_block(text, pin):
             return start, index + 1
     sys.exit(f"unterminated pin {pin}")
 
-start, end = pin_block(model, "pix_tdata[0]")
-block = model[start:end]
-setup = block.index("setup_rising")
-shifted = block[:setup] + re.sub(r'values\("(-?[\d.]+)"\)',
-                                 lambda m: f'values("{float(m.group(1)) + 20.0:.5f}")',
-                                 block[setup:])
-open(f"{work}/setup.lib", "w").write(model[:start] + shifted + model[end:])
+def shifted(text, pin, marker, group, delta):
+    start, end = pin_block(text, pin)
+    block = text[start:end]
+    arc = block.index(marker)
+    first = block.index(group, arc)
+    last = block.index("}", first)
+    values = re.sub(r"-?\d+\.\d+", lambda m: f"{float(m.group(0)) + delta:.5f}",
+                    block[first:last].split("values", 1)[1])
+    block = block[:first] + block[first:last].split("values", 1)[0] + "values" + values + block[last:]
+    return text[:start] + block + text[end:]
 
-start, end = pin_block(model, "scan_out[0]")
-block = model[start:end]
+open(f"{work}/setup.lib", "w").write(
+    shifted(late, "pix_tdata[0]", "setup_rising", "rise_constraint", 20.0))
+
+start, end = pin_block(late, "scan_out[0]")
+block = late[start:end]
 timing = block.index("timing()")
-open(f"{work}/no_arc.lib", "w").write(model[:start] + block[:timing] + "}\n" + model[end:])
+open(f"{work}/no_arc.lib", "w").write(late[:start] + block[:timing] + "}\n" + late[end:])
+
+open(f"{work}/late.lib", "w").write(shifted(late, "base_tdata[0]", "rising_edge", "cell_rise", -3.0))
+open(f"{work}/early.lib", "w").write(shifted(early, "base_tdata[0]", "rising_edge", "cell_fall", 3.0))
+open(f"{work}/hold.lib", "w").write(
+    shifted(late, "pix_tdata[0]", "hold_rising", "rise_constraint", -3.0))
 PY
 
 # ----------------------------------------------------------------------
@@ -105,9 +122,10 @@ sdc_run() {
     expect "$name" "$work/sdc_$name.log" "$expected" $status
 }
 
+# model_run NAME LATE EARLY PATTERN: an empty model is left out
 model_run() {
-    local name=$1 model=$2 expected=$3 status=0
-    CHECK_MODEL=$model CHECK_WORK=$work/func_SS \
+    local name=$1 late=$2 early=$3 expected=$4 status=0
+    CHECK_MODEL_LATE=$late CHECK_MODEL_EARLY=$early CHECK_WORK=$work/func_SS \
         "${sta[@]}" "$root/scripts/check_view_model.tcl" >"$work/model_$name.log" 2>&1 || status=$?
     expect "$name" "$work/model_$name.log" "$expected" $status
 }
@@ -124,10 +142,16 @@ if ! CHECK_MODE=func CHECK_CORNER=SS CHECK_WORK=$work/func_SS CHECK_LIBERTY=$lib
     exit 1
 fi
 
-model_run good    "$views/nuc_engine_func_SS.lib" PASS
-model_run corner  "$views/nuc_engine_func_FF.lib" "no library nuc_engine_func_SS"
-model_run setup   "$work/setup.lib"               "pix_tdata\[0\] setup differs by 20"
-model_run no_arc  "$work/no_arc.lib"              "scan_out\[0\] clock-to-output: no arc"
+late=$views/nuc_engine_func_SS.lib
+early=$views/nuc_engine_func_SS_early.lib
+model_run good    "$late"                         "$early" PASS
+model_run corner  "$views/nuc_engine_func_FF.lib" "$views/nuc_engine_func_FF_early.lib" \
+                  "no library nuc_engine_func_SS"
+model_run setup   "$work/setup.lib"               "$early" "pix_tdata\[0\] core_clk .* setup pessimistic by 20"
+model_run no_arc  "$work/no_arc.lib"              "$early" "scan_out\[0\] core_clk .* late: no arc"
+model_run late    "$work/late.lib"                "$early" "base_tdata\[0\] core_clk .* rise late optimistic by 3"
+model_run early   "$late"                "$work/early.lib" "base_tdata\[0\] core_clk .* fall early optimistic by 3"
+model_run hold    "$work/hold.lib"                ""       "pix_tdata\[0\] core_clk .* rise hold optimistic by 3"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
