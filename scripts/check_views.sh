@@ -11,7 +11,7 @@ views=${VIEW_DIR:-$root/build/views}
 work=${CHECK_VIEWS_WORK:-$root/build/checks/views}
 liberty=${CHECK_LIBERTY:-${PNR_LIBERTY_SS:-}}
 modes=(func shift)
-models=(func:SS func:TT func:FF shift:SS shift:FF)
+read -r -a models <<<"${VIEW_MODELS:-func:SS func:TT func:FF shift:SS shift:FF}"
 openroad=(openroad -exit -no_init -no_splash -threads 2)
 sta=(sta -no_init -no_splash -exit)
 
@@ -52,15 +52,30 @@ done
 # Timing model of each mode and corner
 # ----------------------------------------------------------------------
 
-# The figures of the routed database come from OpenROAD. The models are
-# read back in OpenSTA as a min and max pair, then each on its own.
+# The figures of the routed database come from OpenROAD, two sessions of
+# two threads at a time. The models are read back in OpenSTA as a min and
+# max pair, then each on its own.
+reference() {
+    local name=$1 mode=$2 corner=$3 status=0
+    env CHECK_MODE="$mode" CHECK_CORNER="$corner" CHECK_WORK="$work/$name" \
+        CHECK_LIBERTY="${liberty//_SS_/_${corner}_}" \
+        "${openroad[@]}" "$root/scripts/view_model_reference.tcl" >"$work/reference_$name.out" 2>&1 || status=$?
+    echo $status >"$work/reference_$name.status"
+}
+
 for model in "${models[@]}"; do
-    mode=${model%:*}
-    corner=${model#*:}
-    name=${mode}_$corner
-    step "reference_$name" env CHECK_MODE="$mode" CHECK_CORNER="$corner" \
-        CHECK_WORK="$work/$name" CHECK_LIBERTY="${liberty//_SS_/_${corner}_}" \
-        "${openroad[@]}" "$root/scripts/view_model_reference.tcl" || continue
+    while [[ $(jobs -rp | wc -l) -ge 2 ]]; do
+        wait -n || true
+    done
+    rm -f "$work/reference_${model/:/_}.status"
+    reference "${model/:/_}" "${model%:*}" "${model#*:}" &
+done
+wait
+
+for model in "${models[@]}"; do
+    name=${model/:/_}
+    step "reference_$name" bash -c "cat '$work/reference_$name.out'; exit \$(cat '$work/reference_$name.status')" \
+        || continue
     late=$views/nuc_engine_$name.lib
     early=$views/nuc_engine_${name}_early.lib
     step "model_$name" env CHECK_MODEL_LATE="$late" CHECK_MODEL_EARLY="$early" CHECK_WORK="$work/$name" \
