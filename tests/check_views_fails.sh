@@ -32,11 +32,13 @@ fi
 # Damaged copies
 # ----------------------------------------------------------------------
 
-# renamed: the func SDC with its cfg_clk reference register renamed.
+# renamed: the func SDC with its cfg_clk reference register renamed. The
+# register is read from the SDC, because the budget procedure picks the
+# one nearest the mean arrival of each build.
 # setup: the late func SS model with 20 ps more setup on pix_tdata[0].
 # no_arc: the late func SS model without the clock-to-output of
 # scan_out[0], as a shift model written with scan_en held at the gates
-# would be.
+# would be. Read with the early model, its arcs no longer pair up.
 # late, early, hold: 3 ps optimism each, on the late clock-to-output of
 # base_tdata[0] (late model), its early one (early model) and the hold of
 # pix_tdata[0] (late model, judged when it is read on its own).
@@ -47,10 +49,10 @@ import sys
 views, work = sys.argv[1], sys.argv[2]
 
 sdc = open(f"{views}/nuc_engine_func.sdc").read()
-renamed, count = re.subn(r"u_regfile\.live_window\[27\]", "u_regfile.live_window[99]", sdc)
-if count == 0:
-    sys.exit("no reference register u_regfile.live_window[27] in the func SDC")
-open(f"{work}/renamed.sdc", "w").write(renamed)
+found = re.search(r"-clock \[get_clocks \{cfg_clk\}\].*-reference_pin \[get_pins \{(\S+)/CLK\}\]", sdc)
+if not found:
+    sys.exit("no cfg_clk reference register in the func SDC")
+open(f"{work}/renamed.sdc", "w").write(sdc.replace(found.group(1), "u_regfile.renamed_reference"))
 
 late = open(f"{views}/nuc_engine_func_SS.lib").read()
 early = open(f"{views}/nuc_engine_func_SS_early.lib").read()
@@ -132,7 +134,7 @@ model_run() {
 
 sdc_run good      func  "$views/nuc_engine_func.sdc"  PASS
 sdc_run mode      func  "$views/nuc_engine_shift.sdc" "cfg_clk -divide_by 1, expected 2"
-sdc_run renamed   func  "$work/renamed.sdc"           "live_window\[99\].* not found"
+sdc_run renamed   func  "$work/renamed.sdc"           "renamed_reference.* not found"
 
 if ! CHECK_MODE=func CHECK_CORNER=SS CHECK_WORK=$work/func_SS CHECK_LIBERTY=$liberty \
         "${openroad[@]}" "$root/scripts/view_model_reference.tcl" >"$work/reference.log" 2>&1; then
@@ -148,7 +150,8 @@ model_run good    "$late"                         "$early" PASS
 model_run corner  "$views/nuc_engine_func_FF.lib" "$views/nuc_engine_func_FF_early.lib" \
                   "no library nuc_engine_func_SS"
 model_run setup   "$work/setup.lib"               "$early" "pix_tdata\[0\] core_clk .* setup pessimistic by 20"
-model_run no_arc  "$work/no_arc.lib"              "$early" "scan_out\[0\] core_clk .* late: no arc"
+model_run no_arc  "$work/no_arc.lib"              ""       "scan_out\[0\] core_clk .* late: no arc"
+model_run unpaired "$work/no_arc.lib"             "$early" "scan_out\[0\] timing group .* not found"
 model_run late    "$work/late.lib"                "$early" "base_tdata\[0\] core_clk .* rise late optimistic by 3"
 model_run early   "$late"                "$work/early.lib" "base_tdata\[0\] core_clk .* fall early optimistic by 3"
 model_run hold    "$work/hold.lib"                ""       "pix_tdata\[0\] core_clk .* rise hold optimistic by 3"
