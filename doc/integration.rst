@@ -333,43 +333,130 @@ chain on the final netlist. The SRAM enables are held off while
 =========
 
 ``make views`` writes the hand-off views of the signed-off database under
-``build/views``. Each timing model comes from a session that holds one
-corner and one mode only.
+``build/views``. Each pair of timing models comes from a session that
+holds one corner and one mode only.
 
 .. table:: The table lists the hand-off views.
 
-   ===========================  =========================================================
-   File                         Contents
-   ===========================  =========================================================
-   ``nuc_engine.gds``           layout, with the 14 SRAMs as empty cells
-   ``nuc_engine.lef``           abstract: pins, M7 supply straps, obstruction of M1 to M7
-   ``nuc_engine.v``             final netlist, scan chains stitched
-   ``nuc_engine.spef``          extracted parasitics of the final layout
-   ``nuc_engine_func.sdc``      constraints of ``func`` mode, budgets on reference pins
-   ``nuc_engine_shift.sdc``     constraints of ``shift`` mode, budgets on reference pins
-   ``nuc_engine_func_SS.lib``   timing model, ``func`` mode, SS
-   ``nuc_engine_func_TT.lib``   timing model, ``func`` mode, TT
-   ``nuc_engine_func_FF.lib``   timing model, ``func`` mode, FF
-   ``nuc_engine_shift_SS.lib``  timing model, ``shift`` mode, SS
-   ``nuc_engine_shift_FF.lib``  timing model, ``shift`` mode, FF
-   ===========================  =========================================================
+   ==================================  =========================================================
+   File                                Contents
+   ==================================  =========================================================
+   ``nuc_engine.gds``                  layout, with the 14 SRAMs as empty cells
+   ``nuc_engine.lef``                  abstract: pins, M7 supply straps, obstruction of M1 to M7
+   ``nuc_engine.v``                    final netlist, scan chains stitched
+   ``nuc_engine.spef``                 extracted parasitics of the final layout
+   ``nuc_engine_func.sdc``             constraints of ``func`` mode, budgets on reference pins
+   ``nuc_engine_shift.sdc``            constraints of ``shift`` mode, budgets on reference pins
+   ``nuc_engine_func_SS.lib``          late timing model, ``func`` mode, SS
+   ``nuc_engine_func_SS_early.lib``    early timing model, ``func`` mode, SS
+   ``nuc_engine_func_TT.lib``          late timing model, ``func`` mode, TT
+   ``nuc_engine_func_TT_early.lib``    early timing model, ``func`` mode, TT
+   ``nuc_engine_func_FF.lib``          late timing model, ``func`` mode, FF
+   ``nuc_engine_func_FF_early.lib``    early timing model, ``func`` mode, FF
+   ``nuc_engine_shift_SS.lib``         late timing model, ``shift`` mode, SS
+   ``nuc_engine_shift_SS_early.lib``   early timing model, ``shift`` mode, SS
+   ``nuc_engine_shift_FF.lib``         late timing model, ``shift`` mode, FF
+   ``nuc_engine_shift_FF_early.lib``   early timing model, ``shift`` mode, FF
+   ==================================  =========================================================
 
-The timing models are written with ideal input drivers, and the SoC times
-its own driver of each input. The PDK has one set of extraction rules, and
-the one SPEF serves every corner. ``make check-views`` reads each SDC back
-with the view netlist and compares setup, hold and clock-to-output of six
-ports of each model with the routed database in the same corner and mode.
-In pnr-21 every compared arc of the five models came within 0.96 ps of
-the database, against a tolerance of 2 ps.
+10.1 Timing models
+------------------
 
-The models carry no derate. Against the database with the 5% derates of
-the constraints and the 10% derate of the SRAMs' typical views, the
-``func`` model's arcs at SS are 18 to 27 ps optimistic, and the early
-clock-to-output that the SoC's hold check uses is 38 to 44 ps late (17
-to 21 ps late even without the derates), so the SoC must keep that
-margin when it times the block by its models. These figures come from
-pnr-21's final database, read by the reference script of ``make
-check-views`` with the derates kept, for the six ports of that check.
+The SoC reads the two models of a mode and corner as one pair, the late
+model as its max library and the early model as its min library (in
+OpenSTA, ``read_liberty -max nuc_engine_func_SS.lib`` and ``read_liberty
+-min nuc_engine_func_SS_early.lib``). Both hold the cell ``nuc_engine``
+with the same arcs, in the libraries ``nuc_engine_MODE_CORNER`` and
+``nuc_engine_MODE_CORNER_early``. Every value is the figure of the routed
+database in the same mode and corner as the sign-off times it: with the
+derates of the constraints (5% on cells and nets, 10% on the SRAMs),
+propagated clocks and the final SPEF. The models need no further derate.
+
+.. table:: The table gives the arcs of each pair.
+
+   ==========================  ==============================  ==============================
+   Arc                         Late model                      Early model
+   ==========================  ==============================  ==============================
+   Setup, input to clock       latest data, earliest capture   same as the late model
+   Hold, input to clock        earliest data, latest capture   same as the late model
+   Clock-to-output             latest arrival                  earliest arrival
+   Input-to-output             latest arrival                  earliest arrival
+   ==========================  ==============================  ==============================
+
+Input-to-output arcs exist in ``shift`` mode only, from the reset pins
+through their test-mode bypass. Because both files carry the same setup
+and hold, either file read alone is safe for the checks at the block's
+inputs. One arc cannot give both
+clock-to-output figures. In the pnr-21 database at SS without derates,
+the latest clock-to-output of ``base_tdata[0]`` is 423.7 ps and the
+earliest 398.9 ps, from the same register. The pin capacitances of the
+ASAP7 cells are given as ranges, and the min analysis takes their low
+ends, so the same path is faster in the hold check than in the setup
+check.
+
+The delay tables give the figure of the database at 10 fF (the port load
+of the constraints) and at 40 fF of external load. OpenSTA adds the
+pin's own capacitance in the model, which stands for the block's wire to
+the port. The transition tables and the clock tree path arcs are those
+of ``write_timing_model``, without derates, so the models hold for
+propagated clocks at the top. The input arcs assume an ideal driver at
+the pin, and the SoC times its own driver of each input. The PDK has one
+set of extraction rules, and the one SPEF serves every corner.
+
+The reset pins carry recovery arcs against the clock at the registers.
+The bound of 943 ps that the constraints set on them without clock
+latency is not in the models.
+
+10.2 Model check
+----------------
+
+``make check-views`` reads each SDC back with the view netlist and
+compares every port of every model with the routed database in the same
+mode and corner under the derates of the constraints: setup and hold of
+each input against each capture clock, and the late and early
+clock-to-output and input-to-output delays of each output at 10 fF and
+40 fF, each for a rising and a falling pin. Each pair is read as max and
+min libraries, then each file on its own. An arc fails when it is
+optimistic by more than 0.5 ps, which covers the five decimals of the
+values and the interpolation of the tables. An arc that is pessimistic by
+more than 5 ps also fails, so that a model far from the block cannot
+pass. A failure of the check fails ``make signoff``.
+
+The models of the pnr-21 database were written again with this flow and
+checked. Every arc matched the database within 0.005 ps, and each pair
+took 1.4 to 1.8 minutes to write on 4 threads. The figures compared in
+each pair are given below, counted for both pin edges and, for the
+delays, both loads.
+
+.. table:: The table gives the check of the models of the pnr-21 database.
+
+   ================  =====  =====  =====  =====  ==============  ===============
+   Pair              Setup  Hold   Late   Early  Worst optimism  Worst pessimism
+   ================  =====  =====  =====  =====  ==============  ===============
+   ``func`` SS       316    312    856    856    0.00 ps         0.00 ps
+   ``func`` TT       316    312    856    856    0.00 ps         0.00 ps
+   ``func`` FF       316    312    856    856    0.00 ps         0.00 ps
+   ``shift`` SS      318    312    896    896    0.00 ps         0.00 ps
+   ``shift`` FF      318    312    896    896    0.00 ps         0.00 ps
+   ================  =====  =====  =====  =====  ==============  ===============
+
+Against the same figures, the single model that ``write_timing_model``
+gives for each mode and corner was optimistic by the amounts below. Its
+clock-to-output, read as the early one, is late by up to 295 ps at
+``base_tvalid``, whose latest and earliest paths start at different
+registers.
+
+.. table:: The table gives the worst optimism of the writer's models of the pnr-21 database.
+
+   ================  =======  =======  ===============  ================
+   Model             Setup    Hold     Clock-to-output  Early, same arc
+   ================  =======  =======  ===============  ================
+   ``func`` SS       31.7 ps  22.9 ps  37.9 ps          295.2 ps
+   ``func`` TT       23.3 ps  17.2 ps  28.1 ps          222.5 ps
+   ``func`` FF       18.6 ps  14.3 ps  22.6 ps          180.1 ps
+   ``shift`` SS      48.4 ps  22.9 ps  33.5 ps          78.1 ps
+   ``shift`` FF      26.6 ps  14.3 ps  18.6 ps          39.8 ps
+   ================  =======  =======  ===============  ================
 
 In ``shift`` mode the constraints hold ``scan_en`` at 1, and OpenSTA then
 passes no rising clock edge through the six clock gates, whose test
