@@ -114,10 +114,23 @@ else
     failed=$((failed + 1))
 fi
 
+# On a routed database the wire adds to what the macro already has, and
+# the added length is taken against the good input's log.
+over_macro() {
+    sed -n 's/^  u_box2\.u_coef3\.u_macro  *signals  *\([0-9.]*\) um.*/\1/p' "$1"
+}
+wired() {
+    sed -n 's/^M6 over macros  from routed wires (\([0-9]*\) nets)$/\1/p' "$1"
+}
 status=0
 run bus "$work/bus.odb" || status=$?
-if [[ $status -eq 0 && -n $width ]] && grep -q "^M6 over macros  from routed wires (1 nets)" "$work/bus.log" \
-    && grep -Eq "u_box2.u_coef3.u_macro +signals +$width um" "$work/bus.log"; then
+before=$(over_macro "$work/good.log")
+after=$(over_macro "$work/bus.log")
+nets_before=$(wired "$work/good.log")
+nets_after=$(wired "$work/bus.log")
+if [[ $status -eq 0 && -n $width && -n $after && -n $nets_after ]] \
+    && [[ $((${nets_before:-0} + 1)) -eq $nets_after ]] \
+    && python3 -c "import sys; sys.exit(abs($after - ${before:-0} - $width) > 0.15)"; then
     echo "grid_share measures the M6 wire over u_box2.u_coef3 as $width um"
     passed=$((passed + 1))
 else
