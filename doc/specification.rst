@@ -644,13 +644,46 @@ of that pin's cell are routed again in a new try, up to six tries.
 
 The routed ECO is extracted again and timed as the sign-off times it, in
 one session for each mode and corner with that corner's Liberty and SPEF
-alone. A hold ECO then runs at FF alone and at SS alone on that SPEF.
-Each endpoint below 5 ps of hold gets up to three RVT buffers before its
-pin, as its setup slack at SS allows (30 ps a buffer), and their nets are
-routed. The same sessions on the final database and its SPEF give the
-flow's last timing report (``make timing``). The first ECO judges the
-nets that it adds without parasitics, and in pnr-09 one of its hold
-buffers left ``u_regfile.event_seen[1]`` 2.4 ps short at FF.
+alone. The first ECO judges the nets that it adds without parasitics,
+and in pnr-09 one of its hold buffers left ``u_regfile.event_seen[1]``
+2.4 ps short at FF. A hold ECO therefore follows on the extracted route,
+in passes. Each pass runs these steps:
+
+1. Hold ECO at FF alone, then at SS alone, on the latest routed database
+   and its own SPEF. Each endpoint below the hold target gets RVT buffers
+   before its pin, as its setup slack at SS in ``func`` and ``shift``
+   mode allows, read from the timing of the same database.
+2. Detailed route of the new nets, with the retries of the first ECO.
+3. Extraction of the routed database for the next pass.
+
+The route of a pass can take an endpoint that the pass did not touch
+below the target. In pnr-21, whose flow ran one pass, it took ``wd_in[12]``
+of ``u_box2.u_coef2.u_macro`` from 6.6 ps to 1.0 ps at FF. The passes
+stop at the first pass that adds no buffer, either because no endpoint
+is below the target or because each one left lacks the setup slack for
+a buffer, or at the pass limit, after which the last route is read once
+more at both corners. The stage report (``eco_hold_passes.rpt``) gives
+for each pass and corner the endpoints below the target, the buffers
+added and the worst hold before and after, and it names every endpoint
+left below the target. The last pass's database is the final database.
+
+The ECO sessions read the SDC in the flow's own mode, with ``scan_en``
+and ``test_mode`` free, so a single session covers the hold paths of
+both ``func`` and ``shift``. The same timing sessions as above, on the
+final database and its SPEF, give the flow's last timing report (``make
+timing``).
+
+.. table:: The table gives the settings of the hold ECO.
+
+   ==========================  ========  =====================
+   Setting                     Value     Variable
+   ==========================  ========  =====================
+   Hold target                 5 ps      ``hold_target``
+   Setup slack at SS a buffer  30 ps     ``setup_per_cell``
+   Buffers per endpoint        3         ``most_cells``
+   Passes                      3         ``HOLD_PASSES``
+   Route tries a pass          6         ``ECO_ROUTE_TRIES``
+   ==========================  ========  =====================
 
 7.6 Synthesis
 -------------
