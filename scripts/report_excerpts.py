@@ -14,7 +14,8 @@ the sign-off's. For each mode and for SS and FF, the setup and the hold
 path with the least slack in the sign-off command's timing reports
 (start, end, arrival, required and slack lines), then the global-route
 overflow of the flow's log, the last
-marker count of the detailed route and of the ECO route, and the largest
+marker count of the detailed route and of the ECO route, the table of
+the hold ECO passes, and the largest
 static drop of each rail (scripts/drop_map.py on the sign-off's node
 voltages). A missing report, or a report without a path, stops the
 script with an error.
@@ -135,13 +136,20 @@ def main():
     out.append("=== detailed route markers, last iteration")
     out.append(last_line(pnr / "logs" / "7_route.log", r"Number of violations"))
     out.append("")
-    for tag in ("eco", "hold"):
-        logs = sorted((pnr / "logs").glob(f"{tag}_route_*.log"))
+    for tag, pattern in (("eco", "eco_route_*.log"), ("hold", "hold[0-9]*_route_*.log")):
+        logs = sorted((pnr / "logs").glob(pattern))
         routed = [log for log in logs if "Number of violations" in log.read_text()]
         if routed:
             out.append(f"=== {tag.upper()} route markers, last iteration of the last try")
             out.append(f"{routed[-1].name}: " + last_line(routed[-1], r"Number of violations"))
             out.append("")
+
+    passes = pnr / "reports" / "eco_hold_passes.rpt"
+    if not passes.is_file():
+        fail(f"no report {passes}")
+    out.append("=== hold ECO passes")
+    out.extend(passes.read_text().rstrip().splitlines())
+    out.append("")
 
     out.append("=== static drop")
     script = pathlib.Path(__file__).with_name("drop_map.py")
