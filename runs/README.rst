@@ -78,6 +78,14 @@ pnr-21  61,991  6,795  flow  clock tree    +6.5      0         +8.8   --        
 pnr-21  61,991  6,795  flow  global route  +5.9      0         +2.8   0         --   --
 pnr-21  61,991  6,795  flow  routed, fill  +19.7     0         +0.2   --        0    --
 pnr-21  61,991  6,795  func  final         +17.8     0         +1.0   --        0    --
+pnr-22  61,991  6,795  flow  clock tree    +8.3      0         +9.9   --        --   --
+pnr-22  61,991  6,795  flow  global route  -0.4      -0.0004   +5.9   0         --   --
+pnr-22  61,991  6,795  flow  routed, fill  +21.3     0         -8.5   --        0    --
+pnr-22  61,991  6,795  func  final         +20.9     0         +3.6   --        0    --
+pnr-23  61,991  6,795  flow  clock tree    +8.3      0         +9.9   --        --   --
+pnr-23  61,991  6,795  flow  global route  -0.4      -0.0004   +5.9   0         --   --
+pnr-23  61,991  6,795  flow  routed, fill  +21.3     0         -8.5   --        0    --
+pnr-23  61,991  6,795  func  final         +21.3     0         +5.1   --        0    --
 ======  ======  =====  ====  ============  ========  ========  =====  ========  ===  ==========
 
 2. Records
@@ -133,3 +141,9 @@ The records give the cause, the fix and the figures of each run.
   390.4 ps).
 * ``repro-02.rst``: one netlist in any folder, locale and Yosys install,
   with the pass-through buffers of synthesis in sorted order.
+* ``pnr-22.rst``: the new netlist and the one definition of ``shift``
+  mode from a clean clone; 28 sign-off checks pass, and ``mutants``
+  stopped on a fault of the command and passed when run again.
+* ``pnr-23.rst``: release 1.0.1 from a clean clone; SIGNOFF PASS and
+  every own check, hold ECO passes (+5.1 ps at FF), late and early
+  timing models checked on every port.
