@@ -18,10 +18,10 @@ self-tests by their function in ``model/test_model.py``, and CI is the test
 command ``make ci``. A figure with a run name comes from that run's record
 or sign-off. The floorplan check was run on the placed database of pnr-09
 for this table, and the pnr-09 record does not list it. Where part of a fix
-has no cover, the cover says so. The release run, pnr-21, ran every
+has no cover, the cover says so. The release run, pnr-23, ran every
 sign-off check and project check named below again on the released layout
 and passed them all; the figures of the table stay those of the runs that
-they name, and pnr-21's are in its record.
+they name, and pnr-23's are in its record.
 
 .. table:: The table lists the findings of the first review.
 
@@ -131,3 +131,34 @@ that netlist found one more case.
                                                                                                                               mutants and the rtl proof pass on the new
                                                                                                                               netlist
    ====  ========  =====================================================  ==================================================  ==========================================
+
+4. Hand-off review
+==================
+
+The release review of release 1.0 found five more cases in its
+hand-off views and its rebuild. Release 1.0.1 fixes them, and pnr-23 is
+its run.
+
+.. table:: The table lists the findings of the hand-off review.
+
+   ====  ========  ============================================  ============================================  ==============================================================
+   ID    Severity  Failing case                                  Fix                                           Cover
+   ====  ========  ============================================  ============================================  ==============================================================
+   H1    serious   One timing model per mode and corner,         A late and an early model for each mode and   ``make check-views`` compares every port of both models, early
+                   without the derates, whose one                corner, their values the derated routed       and late, with the derated database and fails an arc
+                   clock-to-output arc is the latest arrival:    database's figures (integration notes,        optimistic by more than 0.5 ps (pnr-23).
+                   the SoC's hold check at the outputs read it   section 10)                                   ``tests/check_views_fails.sh`` rejects a late, an early and a
+                   up to 295 ps late                                                                           hold arc each 3 ps optimistic
+   H2    serious   The shift SDC held ``scan_en`` at 1 on its    ``scan_en`` held at every load but the six    ``make check-views`` requires every register clocked with the
+                   port, and OpenSTA then clocked 2,161 of       gates' ``SE`` pins, in the constraints        view netlist and the hand-off SDC (6,809 of 6,809 in pnr-23),
+                   6,809 registers with the view netlist         themselves, which the flow, the sign-off and  and rejects a shift SDC with ``scan_en`` held at its port
+                                                                 the hand-off read
+   H3    minor     The hold ECO's route took an endpoint that    The hold ECO repeats on its own extracted     The pass table of the hold ECO and the sign-off's hold at FF
+                   it had not touched from 6.6 to 1.0 ps at FF   route, up to three passes                     (pnr-23)
+   H4    minor     The tree stage turned other cells on a rerun  Cell mirroring in a fresh session after the   Three reruns of the tree stage from one placed database wrote
+                   from one placed database                      placement and tree stages, tree leaves in     byte-identical databases (pnr-22, section 4)
+                                                                 name order
+   H5    minor     The netlist moved with the length of the      Pass-through buffers inserted in net order,   Synthesis in six folders and settings gave one netlist
+                   checkout path, the locale and Yosys's         Yosys's own source attributes deleted         (repro-02), and pnr-22 and pnr-23 the same one
+                   install folder
+   ====  ========  ============================================  ============================================  ==============================================================

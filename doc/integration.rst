@@ -18,15 +18,15 @@ which have no layout in the PDK. They stream into the GDS as empty cells
 and must be replaced by real memories, with their own views, before
 tape-out.
 
-Every measured figure in these notes comes from run pnr-21, the layout
-of release 1.0, unless it names another run. Its sign-off and every one
+Every measured figure in these notes comes from run pnr-23, the layout
+of release 1.0.1, unless it names another run. Its sign-off and every one
 of the project's own checks pass (README, section 1).
 
 2. Pins
 =======
 
 Every signal pin lies on the die edge, on the side of the neighbour that it
-serves. The table gives the pins of pnr-21 from its abstract. Positions are
+serves. The table gives the pins of pnr-23 from its abstract. Positions are
 pin centre lines in um from the lower left corner of the die, measured
 along the edge (y on the west and east edges, x on the south and north
 edges). The pins of two interfaces on one edge are interleaved where their
@@ -37,17 +37,17 @@ ranges overlap, and the abstract gives each pin's exact place.
    ===================  ===============================================  =====  =====  =====  =====================
    Interface            Pins                                             Count  Side   Layer  Position (um)
    ===================  ===============================================  =====  =====  =====  =====================
-   Pixel input          ``pix_tvalid``, ``pix_tready``,                  68     west   M4     y 38.748 to 218.172
+   Pixel input          ``pix_tvalid``, ``pix_tready``,                  68     west   M4     y 38.844 to 218.172
                         ``pix_tdata[63:0]``, ``pix_tlast``,
                         ``pix_tuser``
-   Offset load          ``ofs_in_tvalid``, ``ofs_in_tready``,            35     west   M4     y 100.860 to 219.420
+   Offset load          ``ofs_in_tvalid``, ``ofs_in_tready``,            35     west   M4     y 100.284 to 219.420
                         ``ofs_in_tdata[31:0]``, ``ofs_in_tlast``
-   Offset unload        ``ofs_out_tvalid``, ``ofs_out_tready``,          35     west   M4     y 73.212 to 91.548
+   Offset unload        ``ofs_out_tvalid``, ``ofs_out_tready``,          35     west   M4     y 72.924 to 92.028
                         ``ofs_out_tdata[31:0]``, ``ofs_out_tlast``
-   Base output          ``base_tvalid``, ``base_tready``,                68     east   M4     y 3.804 to 49.788
+   Base output          ``base_tvalid``, ``base_tready``,                68     east   M4     y 17.148 to 49.692
                         ``base_tdata[63:0]``, ``base_tlast``,
                         ``base_tuser``
-   Detail output        ``det_tvalid``, ``det_tready``,                  68     east   M4     y 37.020 to 49.500
+   Detail output        ``det_tvalid``, ``det_tready``,                  68     east   M4     y 37.020 to 49.788
                         ``det_tdata[63:0]``, ``det_tlast``,
                         ``det_tuser``
    AXI4-Lite and        ``axil_aw*`` (17), ``axil_w*`` (38),             113    south  M5     x 19.068 to 100.668
@@ -84,18 +84,18 @@ covered by the sign-off. It comes straight off the slack of those paths,
 which carry the settings, enable and commit from the register file to the
 core and the events, status and core reset from the core to the register
 file. A failure there can lose an event or copy a wrong setting. In
-pnr-21 the paths from ``core_clk`` to ``cfg_clk`` have at worst +64.9 ps
-of setup slack at SS and +12.8 ps of hold slack at FF, and the paths the
-other way +166.2 ps and +23.2 ps (one session for each corner on the
-final SPEF, loaded as the flow's last timing report loads it). A ``cfg_clk`` edge late against
-``core_clk`` takes from the hold slack of the first and the setup slack of
-the second, and an early edge does the reverse.
+pnr-23 the paths from ``core_clk`` to ``cfg_clk`` have at worst +70.3 ps
+of setup slack at SS and +21.9 ps of hold slack at FF, and the paths the
+other way +167.8 ps and +22.9 ps (one session for each corner on the
+final SPEF, loaded as the flow's last timing report loads it). A
+``cfg_clk`` edge late against ``core_clk`` takes from the hold slack of
+the first and the setup slack of the second, and an early edge does the reverse.
 
 In scan shift both pins carry the same 100 MHz scan clock, undivided and
 aligned within the same 20 ps.
 
 The port budgets of section 5 count from the mean clock arrival at the
-block's registers. The table gives that arrival in pnr-21, after the
+block's registers. The table gives that arrival in pnr-23, after the
 ``core_clk`` or ``cfg_clk`` pin.
 
 .. table:: The table gives the mean clock arrival at the registers.
@@ -103,13 +103,13 @@ block's registers. The table gives that arrival in pnr-21, after the
    ============  ========  ========  ========
    Clock         SS        TT        FF
    ============  ========  ========  ========
-   ``core_clk``  350.6 ps  263.2 ps  213.7 ps
-   ``cfg_clk``   360.3 ps  262.6 ps  205.4 ps
+   ``core_clk``  335.3 ps  251.7 ps  204.8 ps
+   ``cfg_clk``   334.9 ps  243.2 ps  189.6 ps
    ============  ========  ========  ========
 
 The ``core_clk`` registers behind the ports arrive within the
 specification's limit of 47.15 ps (5% of the period) of that mean. In
-pnr-21 the largest offset is 28.6 ps (sign-off).
+pnr-23 the largest offset is 23.4 ps (sign-off).
 
 4. Resets
 =========
@@ -191,7 +191,7 @@ repeats every 8.0 um from the first VDD strap at x 7.312 um. The SoC feeds
 them from an array of VDD and VSS pairs at a 40 um pitch in both
 directions, centred on the die, with each pair on neighbouring straps of
 the two rails. The outermost feeds lie within 20 um of every edge. The
-table gives the array of pnr-21, 6 x 6 pairs.
+table gives the array of pnr-23, 6 x 6 pairs.
 
 .. table:: The table gives the feed positions.
 
@@ -204,12 +204,12 @@ table gives the array of pnr-21, 6 x 6 pairs.
 
 ``make feed-points`` prints the array of a grid database in the form that
 the sign-off configuration takes as ``power.sources``, and the sign-off
-of pnr-21 took the sources on these centre lines.
+of pnr-23 took the sources on these centre lines.
 
 6.2 Drop inside the block
 -------------------------
 
-The sign-off of pnr-21 measured the static drop from ideal supplies at the
+The sign-off of pnr-23 measured the static drop from ideal supplies at the
 36 feed pairs, in ``func`` mode at TT (0.70 V) with the bench workload.
 This drop is the share of the SoC's own drop budget that the block uses,
 and the SoC adds the drop of its grid up to the feed points. The figures
@@ -245,9 +245,9 @@ the standard cells may draw on the bench workload.
    Logic, at most                                       50.0 mW
    ========================  =====  ==================  ==================
 
-On the bench workload at TT the sign-off of pnr-21 gives 92.6 mW (an
+On the bench workload at TT the sign-off of pnr-23 gives 92.6 mW (an
 estimate), of which 73.0 mW is in the SRAMs (32.0 mW from their Liberty
-views and 41.0 mW from the figures above) and 19.5 mW in the logic.
+views and 41.0 mW from the figures above) and 19.6 mW in the logic.
 
 7. SRAM timing
 ==============
@@ -280,7 +280,7 @@ programs. The table gives the bound at ``LANES`` = 1.
    ==============  =====  ============  =========
 
 ``scripts/latency_check.py`` runs the workload of 644-column stripes on
-the RTL and fails when the worst latency exceeds its bound. In pnr-21 the
+the RTL and fails when the worst latency exceeds its bound. In pnr-23 the
 worst was 2,627 of 2,632 cycles. The last four output rows of a stripe
 leave during the flush rows, after the stripe's last input beat.
 
@@ -299,8 +299,8 @@ flops and the others the ``core_clk`` flops, and the four reset
 synchronizer flops are in no chain. Every scan flop shifts out its
 inverted output, and a chain of odd length therefore delivers each bit
 inverted. The
-table gives the chains of pnr-21 with their pins on the north edge
-(``scan_en`` at x 137.244 um, ``test_mode`` at x 122.556 um).
+table gives the chains of pnr-23 with their pins on the north edge
+(``scan_en`` at x 137.244 um, ``test_mode`` at x 122.652 um).
 
 .. table:: The table gives the scan chains.
 
@@ -315,18 +315,18 @@ table gives the chains of pnr-21 with their pins on the north edge
    5      ``core_clk``  429    86.556                87.036                 inverted
    6      ``cfg_clk``   350    86.460                86.844                 true
    7      ``core_clk``  430    86.364                86.940                 true
-   8      ``core_clk``  429    136.956               129.468                inverted
-   9      ``core_clk``  430    136.860               123.324                true
-   10     ``core_clk``  430    137.148               137.340                true
-   11     ``core_clk``  429    137.052               137.436                inverted
-   12     ``core_clk``  430    194.460               194.556                true
-   13     ``core_clk``  430    194.364               173.052                true
-   14     ``core_clk``  429    194.268               194.652                inverted
+   8      ``core_clk``  430    136.956               122.556                true
+   9      ``core_clk``  430    136.860               137.436                true
+   10     ``core_clk``  429    137.148               122.748                inverted
+   11     ``core_clk``  429    137.052               137.340                inverted
+   12     ``core_clk``  430    194.460               173.052                true
+   13     ``core_clk``  429    194.364               194.556                inverted
+   14     ``core_clk``  430    194.268               194.652                true
    15     ``core_clk``  429    194.172               172.956                inverted
    =====  ============  =====  ====================  =====================  ========
 
 The chains hold 6,791 flops, and a full load takes 430 shift cycles
-(4.3 us). The scan shift simulation of pnr-21 passed every bit of every
+(4.3 us). The scan shift simulation of pnr-23 passed every bit of every
 chain on the final netlist. The SRAM enables are held off while
 ``scan_en`` is 1, and the SRAMs are in no chain. Only the ``func`` and
 ``shift`` modes are constrained. Capture, with ``scan_en`` at 0 and
@@ -425,13 +425,12 @@ values and the interpolation of the tables. An arc that is pessimistic by
 more than 5 ps also fails, so that a model far from the block cannot
 pass. A failure of the check fails ``make signoff``.
 
-The models of the pnr-21 database were written again with this flow and
-checked. Every arc matched the database within 0.005 ps, and each pair
-took 1.4 to 1.8 minutes to write on 4 threads. The figures compared in
-each pair are given below, counted for both pin edges and, for the
-delays, both loads.
+In pnr-23 every arc of the five pairs matched the database within
+0.005 ps. The figures compared in each pair are given below, counted
+for both pin edges and, for the delays, both loads. In ``shift`` mode
+``scan_en`` adds setup and hold arcs into the six clock gates.
 
-.. table:: The table gives the check of the models of the pnr-21 database.
+.. table:: The table gives the check of the models of pnr-23.
 
    ================  =====  =====  =====  =====  ==============  ===============
    Pair              Setup  Hold   Late   Early  Worst optimism  Worst pessimism
@@ -439,15 +438,20 @@ delays, both loads.
    ``func`` SS       316    312    856    856    0.00 ps         0.00 ps
    ``func`` TT       316    312    856    856    0.00 ps         0.00 ps
    ``func`` FF       316    312    856    856    0.00 ps         0.00 ps
-   ``shift`` SS      318    312    896    896    0.00 ps         0.00 ps
-   ``shift`` FF      318    312    896    896    0.00 ps         0.00 ps
+   ``shift`` SS      320    314    896    896    0.00 ps         0.00 ps
+   ``shift`` FF      320    314    896    896    0.00 ps         0.00 ps
    ================  =====  =====  =====  =====  ==============  ===============
 
-Against the same figures, the single model that ``write_timing_model``
-gives for each mode and corner was optimistic by the amounts below. Its
-clock-to-output, read as the early one, is late by up to 295 ps at
-``base_tvalid``, whose latest and earliest paths start at different
-registers.
+Before the pairs, each mode and corner had one model from
+``write_timing_model``, and the models of the pnr-21 database were
+written again both ways for the comparison below. Each pair took 1.4 to
+1.8 minutes to write on 4 threads.
+
+Against the database's figures, the single model that
+``write_timing_model`` gives for each mode and corner was optimistic by
+the amounts below. Its clock-to-output, read as the early one, is late
+by up to 295 ps at ``base_tvalid``, whose latest and earliest paths start
+at different registers.
 
 .. table:: The table gives the worst optimism of the writer's models of the pnr-21 database.
 
@@ -476,13 +480,22 @@ a plain OpenSTA session and fails unless every scan flop's ``SE`` has the
 level of the mode, the gates' ``SE`` pins are free in ``shift`` mode, and
 every register sees a rising clock edge. With the SPEF of the view it
 also gives the worst setup and hold at SS, which the run record sets
-against the sign-off's.
+against the sign-off's. In pnr-23 they were equal in both modes.
+
+Both SDC hang the port budgets on the reference registers that the
+session at SS picked, the registers nearest the mean clock arrival. The
+sign-off picks them again at each corner, so a timer that reads the
+hand-off SDC at FF can differ from it on port paths: in pnr-23 the worst
+``func`` setup at FF read 0.3 ps more (``ofs_out_tvalid``), and every
+other worst slack at FF was equal.
 
 10.4 Limits of the checks
 -------------------------
 
-The checks behind the views have limits of their own. The sign-off of
-pnr-21 ran the DRC deck on 102 of the 506 windows of the die and did not
-judge 26,399 markers in 15 rules that stock blocks also break. The PDK has
+The checks behind the views have limits of their own. The sign-off runs
+the DRC deck on 102 of the 506 windows of the die. In pnr-23, the
+default draw and six more covered 264 windows with no judged marker,
+and the check did not judge 25,993 to 27,256 markers a draw in 14 rules
+that stock blocks also break. The PDK has
 no LVS deck and no antenna rules. LVS traced the metal and vias to the cell
 pins without extracting devices, and antennas were not checked.

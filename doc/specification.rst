@@ -481,7 +481,7 @@ but at least the width and the tallest column plus a 40 um corridor,
 rounded up to a block of eight 270 nm rows. The rounding takes the area
 0.4% above the target.
 
-Runs pnr-15 to pnr-21 used this outline. Their netlist keeps every RTL
+Runs pnr-15 to pnr-23 used this outline. Their netlist keeps every RTL
 register (section 7.6), and the RTL has no register that holds a
 constant or copies another. It has 6,795 flops and 7,348.8 um2 of
 standard cells, 1.5% under the frozen figure, which with the macros fill
@@ -587,6 +587,14 @@ work on delays that the route keeps.
   meets each leaf. This leaves few scan links between leaves, where skew
   would call for hold buffers.
 
+The steps take the leaf nets in name order. After the repair that
+follows the tree, the stage writes its database, and
+``optimize_mirroring`` runs on it in a fresh session (the placement stage
+does the same). At the end of the tree stage's own session the mirroring
+visited nets in an order that moved from run to run, and two reruns on
+one placed database turned two cells another way; run from the written
+database, the stage repeats byte for byte (pnr-22).
+
 .. table:: The table gives the clock tree targets, at SS with the
    extracted parasitics of the routed database.
 
@@ -658,7 +666,10 @@ in passes. Each pass runs these steps:
 
 The route of a pass can take an endpoint that the pass did not touch
 below the target. In pnr-21, whose flow ran one pass, it took ``wd_in[12]``
-of ``u_box2.u_coef2.u_macro`` from 6.6 ps to 1.0 ps at FF. The passes
+of ``u_box2.u_coef2.u_macro`` from 6.6 ps to 1.0 ps at FF. In pnr-23 the
+first pass's route took ``u_box1.u_colsq.u_macro/addr_in[6]`` to 3.6 ps,
+the second pass buffered it, and the third found no endpoint below the
+target, which left hold at +5.1 ps at FF. The passes
 stop at the first pass that adds no buffer, either because no endpoint
 is below the target or because each one left lacks the setup slack for
 a buffer, or at the pass limit, after which the last route is read once
@@ -696,3 +707,10 @@ register whose data is constant under its enable is not replaced by a
 constant
 (``flow/synth/keep_registers.tcl``). The netlist can then be proved
 register by register against the RTL.
+
+Yosys leaves the pass-through connections as assign statements, and
+``flow/synth/insert_buffers.py`` turns them into buffers in the order of
+the nets they drive. Yosys's own buffer step numbered them in an order
+that followed memory addresses, and so the length of paths and the
+locale. Yosys's own source attributes, which name its install folder,
+are deleted. One set of inputs then gives one netlist (repro-02).
