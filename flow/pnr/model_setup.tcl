@@ -74,11 +74,9 @@ proc clock_ports {} {
 
 # The latest arrival of the max paths, the earliest of the min paths
 proc bound {figures key rf path_end value} {
-  if {[$path_end min_max] eq "max"} {
-    return [worse $figures [concat $key late $rf] $value]
-  }
-  set key [concat $key early $rf]
-  if {![dict exists $figures {*}$key] || $value < [dict get $figures {*}$key]} {
+  set late [expr {[$path_end min_max] eq "max"}]
+  set key [concat $key [expr {$late ? "late" : "early"}] $rf]
+  if {![dict exists $figures {*}$key] || ($value > [dict get $figures {*}$key]) == $late} {
     dict set figures {*}$key $value
   }
   return $figures
