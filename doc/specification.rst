@@ -24,6 +24,14 @@ rate within a stripe is ``LANES`` pixels per cycle (``LANES`` = 1, a parameter
 of ``nuc_pkg``, which also builds at 2). Ports and registers are specified in the interface
 specification (NUC Engine Interface).
 
+This specification describes release 1.1, which adds the offset step limit
+to release 1.0.1 (Change Request: Offset Step Limit). Text that release 1.1
+adds or changes is marked with the release. Release 1.1 is made as a
+functional ECO on the signed-off database of release 1.0.1. Its changes to
+the RTL, the reference model and the tests are a patch (``eco/step_limit/``)
+that the build applies to a copy, and the frozen RTL and section 7 describe
+the database of release 1.0.1. Added in release 1.1.
+
 2. Operation
 ============
 
@@ -41,7 +49,8 @@ A frame runs through the following steps in order:
    rows later. After the stripe's last input row the engine runs four flush
    rows without input, then 32 drain word cycles that empty the pipeline.
 4. Recursion. Every offset owned by a stripe moves by the programmed gain
-   times its mean detail (section 3.7).
+   times its mean detail, at most by the step limit (sections 3.6 and 3.7).
+   Changed in release 1.1.
 5. Offset unload. The 2,304 updated offsets leave on the offset unload stream
    in the load order. The frame-done event is raised when the last beat is
    accepted.
@@ -70,13 +79,14 @@ output windows 0 to 639 and 640 to 1279.
 2.3 Settings sets
 -----------------
 
-Software writes the live settings (height, eps, threshold, gain and the two
-stripe windows) and then writes the commit register. The commit copies the
-complete live set into a pending set and marks it pending. At the next frame
-start the pending set becomes the active set and ``STATUS.ACTIVE_SET``
-toggles. Writes after a commit go to the live set only, so a frame never runs
-with a mix of two sets, and a set that was not committed is never used. A
-second commit before the frame start replaces the pending set.
+Software writes the live settings (height, eps, threshold, gain, step limit
+and the two stripe windows) and then writes the commit register. The commit
+copies the complete live set into a pending set and marks it pending. At the
+next frame start the pending set becomes the active set and
+``STATUS.ACTIVE_SET`` toggles. Writes after a commit go to the live set
+only, so a frame never runs with a mix of two sets, and a set that was not
+committed is never used. A second commit before the frame start replaces
+the pending set. Changed in release 1.1.
 
 A commit is refused with SLVERR, and changes nothing, when the live set breaks
 one of these rules:
@@ -88,6 +98,10 @@ one of these rules:
 * ``OUT_WIDTH`` of stripe 0 plus ``OUT_WIDTH`` of stripe 1 <= 1280
 
 The last rule keeps a row's statistics count within its 11 bits.
+
+The step limit belongs to the live, pending and active sets with the other
+settings. Every 13-bit value of it is valid, so it adds no commit rule.
+Added in release 1.1.
 
 2.4 Throughput and latency
 --------------------------
@@ -122,7 +136,8 @@ most 2^-16 of the pixels. The divisions by 25 use constants within 3 x 10^-8
 of 1/25, so at a level of 16,383 counts the mean and base are biased by less
 than 10^-3 count. Any bias in detail is integrated by the offset recursion,
 so these constants must not be coarsened. The reference model (``model/nuc_model.py``) is the
-executable form of this section.
+executable form of this section. In release 1.1 that form is the model as
+the patch of the ECO changes it. Changed in release 1.1.
 
 3.1 Offset apply
 ----------------
@@ -199,18 +214,35 @@ section 2.3 no sum or count can overflow.
 --------------------
 
 At frame end each offset with sum ``S`` and count ``n`` is updated with the
-8-bit ``GAIN`` (gain / 256)::
+8-bit ``GAIN`` (gain / 256) and the 13-bit ``STEP_LIMIT``::
 
     if n == 0:  unchanged
     q    = (|S| * GAIN + 8 n) / (16 n)              (integer division, 13 bits)
-    step = q if S >= 0 else -q
+    qlim = min(q, STEP_LIMIT)
+    step = qlim if S >= 0 else -qlim
     new  = clamp(offset + step, -262144, 262143)
+
+The ``qlim`` line was added in release 1.1.
 
 The quotient rounds half away from zero, which treats positive and negative
 means alike, so a scene with zero mean detail leaves the offsets where they
 are. An offset whose count is zero, for example a column whose every pixel
 was masked, is left unchanged. Its sum is then zero too, so the rule only
 keeps the divider from dividing by zero.
+
+``STEP_LIMIT`` is in units of the offset's least significant bit (1/16
+count), and a value of 0 leaves every offset unchanged. A step is limited
+when ``q`` is above ``STEP_LIMIT``. The comparison takes all 14 bits of the
+divider's quotient. An offset whose count is 0 is unchanged and never
+limited, whatever the divider gives for it (16,383 for a count of 0).
+Added in release 1.1.
+
+For a count of at least 1, every counted detail is at most ``THRESHOLD``
+in magnitude, and so at most 511, which makes ``|S|`` at most 511 ``n``. With ``GAIN`` at most 255,
+``q`` is at most (130,305 ``n`` + 8 ``n``) / (16 ``n``), which is 8,144.
+The reset value of ``STEP_LIMIT``, 0x1FFF (8,191), therefore never binds,
+and at reset values the recursion gives the offsets of release 1.0.1.
+Added in release 1.1.
 
 The masking threshold must be set against ``EPS``. Detail is at most about
 ``sqrt(6 x EPS)`` counts away from a strong edge, so a threshold above that
@@ -222,6 +254,17 @@ masks nothing.
 Column offsets move for every owned column of stripe 0, then of stripe 1, in
 rising column order. A column owned by both stripes moves twice. Row offsets
 move for rows 0 to ``HEIGHT - 1``. All other offsets are unloaded as loaded.
+
+Each of the two steps of a column owned by both stripes is limited on its
+own, so such a column can move by up to twice ``STEP_LIMIT`` in one frame.
+Added in release 1.1.
+
+Only offsets that move, those above with a count of at least 1, can raise
+``STATUS.LIMITED``. The recursion gathers the result of every comparison and
+raises one ``LIMITED`` event when it ends, before the offset unload, so a
+frame gives at most one event. The event crosses from ``core_clk`` to
+``cfg_clk`` as the other sticky events do (section 6.1). Added in release
+1.1.
 
 4. Memories
 ===========
@@ -434,6 +477,21 @@ A reset of one domain alone has the following effects.
   pending set is dropped and the sticky status bits clear. The core finishes
   the frame in progress with its active set, then waits in idle because
   ``CTRL.ENABLE`` is 0.
+
+The step limit follows the other fields of each set. ``cfg_rst_n`` returns
+the live ``STEP_LIMIT`` to 0x1FFF and clears ``STATUS.LIMITED`` and its
+enable (``IRQ_ENABLE`` bit 12). ``core_rst_n`` clears the active step limit
+with the rest of the active set, and the next frame takes the last
+committed set, step limit included. A frame that a core reset abandons
+before its recursion ends raises no ``LIMITED`` event. A ``LIMITED`` event
+meets each reset as the other sticky events do. Added in release 1.1.
+
+The pending step limit, like every pending field, has no reset. A
+configuration reset drops the pending set by clearing its committed and
+pending flags. A reset of the field itself would let a frame that starts
+at the ``core_clk`` edge at which the reset takes effect copy the reset
+value together with the committed values of the other fields, and run with
+a mixed set. Added in release 1.1.
 
 6.3 Modes
 ---------
