@@ -69,6 +69,11 @@ reset, and stream inputs go straight to flops.
 
 ``axil_awprot`` and ``axil_arprot`` are ignored.
 
+This document describes release 1.1, which adds the offset step limit to
+release 1.0.1 (Change Request: Offset Step Limit). Release 1.1 keeps every
+port. Text that release 1.1 adds or changes is marked with the release, and
+a table row by "(release 1.1)" in its last column. Added in release 1.1.
+
 2. Streams
 ==========
 
@@ -124,18 +129,20 @@ Addresses are byte addresses on the 12-bit AXI4-Lite bus. Every register is
 
 .. table:: The table gives the register map and reset values.
 
-   ======  ================  ======  ==========  ======================================================
+   ======  ================  ======  ==========  ===========================================================
    Offset  Name              Access  Reset       Fields
-   ======  ================  ======  ==========  ======================================================
+   ======  ================  ======  ==========  ===========================================================
    0x000   ``ID``            RO      0x4E554301  block identifier
    0x004   ``CTRL``          RW      0x00000000  [0] ``ENABLE``, [1] ``PARITY_INJECT``
    0x008   ``COMMIT``        RW      0x00000000  write [0] = 1 commits the live set; read [0] = pending
    0x00C   ``STATUS``        RO/W1C  0x00000000  see section 3.2
-   0x010   ``IRQ_ENABLE``    RW      0x00000000  [11:8] enable of the sticky events
+   0x010   ``IRQ_ENABLE``    RW      0x00000000  [12:8] enable of the sticky events (bit 12 in release 1.1)
    0x020   ``HEIGHT``        RW      0x00000400  [10:0] rows of each stripe
    0x024   ``EPS``           RW      0x00000064  [23:0] filter regularization, in squared counts
    0x028   ``THRESHOLD``     RW      0x00000040  [8:0] largest detail magnitude that is counted
    0x02C   ``GAIN``          RW      0x00000020  [7:0] recursion gain, in 1/256
+   0x030   ``STEP_LIMIT``    RW      0x00001FFF  [12:0] largest step of one offset in one recursion
+                                                 (release 1.1)
    0x040   ``S0_IN_START``   RW      0x00000000  [10:2] stripe 0 first input column
    0x044   ``S0_IN_WIDTH``   RW      0x00000284  [10:2] stripe 0 input columns
    0x048   ``S0_OUT_START``  RW      0x00000000  [10:2] stripe 0 first output column
@@ -144,10 +151,22 @@ Addresses are byte addresses on the 12-bit AXI4-Lite bus. Every register is
    0x054   ``S1_IN_WIDTH``   RW      0x00000284  [10:2] stripe 1 input columns
    0x058   ``S1_OUT_START``  RW      0x00000280  [10:2] stripe 1 first output column
    0x05C   ``S1_OUT_WIDTH``  RW      0x00000280  [10:2] stripe 1 output columns
-   ======  ================  ======  ==========  ======================================================
+   ======  ================  ======  ==========  ===========================================================
 
 Registers 0x020 to 0x05C form the live set. Their reads return the live
 values. Bits 1 and 0 of the window registers always read 0.
+
+``STEP_LIMIT`` is a live setting like the others. A commit copies it into
+the pending set, and a frame's recursion uses the value of its active set
+(NUC Engine Specification, sections 2.3 and 3.6). Every value is valid, so
+it never causes a commit to be refused. Added in release 1.1.
+
+At its reset value, 0x1FFF, ``STEP_LIMIT`` never binds, because no offset
+with a count of at least 1 takes a step above 8,144 (NUC Engine
+Specification, section 3.6). ``STATUS.LIMITED`` then stays 0, and every
+offset, output beat and status event is that of release 1.0.1. The only
+differences that the ports show are register 0x030 and bit 12 of
+``STATUS`` and ``IRQ_ENABLE``. Added in release 1.1.
 
 3.2 Status
 ----------
@@ -167,10 +186,17 @@ and cleared by writing 1. Section 4.2 gives the outcome when both meet.
    9    ``PIX_FRAMING``  sticky  a pixel beat had an unexpected ``tlast`` or ``tuser``
    10   ``OFS_FRAMING``  sticky  an offset load beat had an unexpected ``tlast``
    11   ``PARITY``       sticky  an offset word failed its parity check
+   12   ``LIMITED``      sticky  a recursion limited at least one step (release 1.1)
    ===  ===============  ======  =====================================================
 
 ``irq`` is high while any sticky bit is set whose ``IRQ_ENABLE`` bit is set.
 It changes on ``cfg_clk`` edges only.
+
+A step is limited when its quotient ``q`` is above ``STEP_LIMIT``, and only
+offsets with a count of at least 1 can be limited (NUC Engine
+Specification, sections 3.6 and 3.7). The recursion raises one ``LIMITED``
+event when it ends, before the offset unload, so a frame sets ``LIMITED``
+at most once, and before its own ``FRAME_DONE``. Added in release 1.1.
 
 3.3 Responses
 -------------
@@ -181,6 +207,10 @@ access to ``CTRL``, ``COMMIT`` or ``STATUS`` while the core domain is in
 reset complete with SLVERR (``resp`` = 2) and have no effect. Writes to
 ``ID`` complete with OKAY and have no effect. Every other access completes
 with OKAY.
+
+Accesses to ``STEP_LIMIT`` (0x030) complete with OKAY, also while the core
+domain is in reset. In release 1.0.1, 0x030 is an unlisted address and its
+accesses complete with SLVERR. Added in release 1.1.
 
 4. Requests that meet
 =====================
@@ -219,10 +249,16 @@ resource.
                              start
    Live set                  a write during a frame                        the live set changes, the frame keeps its active set
    Live set                  a read during a frame                         the live value is returned, not the active one
+   ``STEP_LIMIT``            a write after a commit, before the frame      the live value changes, the pending value is kept, and the frame
+                             start                                         uses the pending value (release 1.1)
+   ``STEP_LIMIT``            a write during a frame, its recursion         the live value changes, and the recursion uses the active value
+                             included                                      (release 1.1)
    ``COMMIT``                a commit while a set is pending               the new set replaces the pending one
    ``COMMIT``                a refused commit while a set is pending       SLVERR, the pending set is kept
    ``COMMIT``                a commit and live writes                      writes complete one at a time, and a commit copies the live set
                                                                            as every earlier write left it
+   ``COMMIT``                a commit and a ``STEP_LIMIT`` write           the writes complete one at a time, and the commit copies
+                                                                           ``STEP_LIMIT`` as every earlier write left it (release 1.1)
    ``COMMIT``                a commit near a frame start                   section 4.3
    ``CTRL.ENABLE``           cleared during a frame                        the frame finishes and no new frame starts
    ``CTRL.ENABLE``           cleared at the ``core_clk`` edge of a frame   the frame starts and runs to its end
@@ -230,6 +266,8 @@ resource.
    ``CTRL.PARITY_INJECT``    changed during an offset load                 applies from the next offset word written, two offsets a word
    ``STATUS`` sticky bit     an event and a W1C of the same bit at one     the bit stays set
                              edge
+   ``STATUS.LIMITED``        a ``LIMITED`` event and a W1C of bit 12 at    the bit stays set, as every sticky bit does (release 1.1)
+                             one edge
    ``STATUS`` sticky bit     a W1C while events of the same kind follow    the bit clears, and an event less than four ``core_clk`` cycles
                              each other closely                            after the previous one of its kind may not set it again
    ``STATUS`` sticky bit     a read at the edge at which an event sets     the read returns the bit clear, the next read returns it set
@@ -256,7 +294,8 @@ register file as one event. Offset framing errors on neighbouring load
 beats and parity errors on neighbouring words can come this close, and
 pixel framing errors at ``LANES`` = 1 cannot. The offset unload reads every
 word, and a word with a parity error that the recursion did not rewrite
-raises the parity event during the unload.
+raises the parity event during the unload. ``LIMITED`` events are at
+least one frame apart and never come this close. Changed in release 1.1.
 
 4.3 Commit and frame start
 --------------------------
@@ -304,6 +343,31 @@ The outcome of each reset is given below.
    Core event while ``cfg_rst_n`` is low            lost, unless it is still held when the synchronizer
                                                     releases
    ===============================================  ===============================================================
+
+The table gives what each reset alone does to the step limit, to
+``STATUS.LIMITED`` and to its enable. Added in release 1.1.
+
+.. table:: The table gives the outcome of each reset for the step limit.
+
+   ========================  ==========================================  ==================================================
+   Item                      ``core_rst_n`` alone                        ``cfg_rst_n`` alone
+   ========================  ==========================================  ==================================================
+   Live ``STEP_LIMIT``       kept, and readable and writable with OKAY   0x1FFF
+                             during the reset
+   Pending ``STEP_LIMIT``    kept                                        holds its value, and the pending set is dropped
+   Active ``STEP_LIMIT``     cleared, and the next frame takes the       kept, and the frame in progress finishes with it
+                             last committed value
+   ``STATUS.LIMITED``        kept, and a frame abandoned before its      cleared
+                             recursion ends raises no event
+   ``IRQ_ENABLE`` bit 12     kept                                        cleared
+   ========================  ==========================================  ==================================================
+
+A ``LIMITED`` event meets each reset as the other core events do, so the
+frame that a configuration reset lets finish sets ``LIMITED`` when its
+recursion ends after the reset has released. A ``cfg_rst_n`` that takes
+effect at any ``core_clk`` edge around a frame start either keeps the frame
+from starting or leaves it with one whole committed set, its step limit
+included, because the pending fields have no reset. Added in release 1.1.
 
 A reset counts from the edge at which its synchronizer asserts to the edge
 at which it releases, two edges of its clock after the pin moves. A
