@@ -208,9 +208,10 @@ reset complete with SLVERR (``resp`` = 2) and have no effect. Writes to
 ``ID`` complete with OKAY and have no effect. Every other access completes
 with OKAY.
 
-Accesses to ``STEP_LIMIT`` (0x030) complete with OKAY, also while the core
-domain is in reset. In release 1.0.1, 0x030 is an unlisted address and its
-accesses complete with SLVERR. Added in release 1.1.
+``STEP_LIMIT`` (0x030) is a listed address and follows the rules above,
+so its accesses complete with OKAY, also while the core domain is in
+reset. In release 1.0.1, 0x030 is an unlisted address and its accesses
+complete with SLVERR. Added in release 1.1.
 
 4. Requests that meet
 =====================
