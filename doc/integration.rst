@@ -22,6 +22,25 @@ Every measured figure in these notes comes from run pnr-23, the layout
 of release 1.0.1, unless it names another run. Its sign-off and every one
 of the project's own checks pass (README, section 1).
 
+Release 1.1 adds the offset step limit (Change Request: Offset Step
+Limit), a register and a status bit that software uses as section 11
+describes. Text that release 1.1 adds or changes is marked with the
+release. Added in release 1.1.
+
+Release 1.1 is delivered as a functional ECO on the signed-off database of
+release 1.0.1. The RTL, constraints and scripts of release 1.0.1 stay
+frozen, and ``make signoff`` still builds and signs off that database. The
+changes to the RTL, the reference model and the tests are a patch under
+``eco/step_limit/``, which make applies to a copy under ``build/``. The ECO
+adds the changed logic to the routed database of release 1.0.1 by register
+name, places the new cells in free sites near their logic with every cell
+of release 1.0.1 locked, and routes, fills and extracts the result. Its
+targets leave the ports, the pin shapes and order and the outline as they
+are, and change the clock trees only by the clock pins of the new
+registers. The ECO database has a sign-off configuration of its own with
+the limits of release 1.0.1, and one ``make signoff`` from a clean
+checkout signs off both databases. Added in release 1.1.
+
 2. Pins
 =======
 
@@ -145,6 +164,12 @@ A reset of one domain alone has the following effects.
   in progress is dropped without a response. The core finishes the frame
   in progress with its active set and then stays idle, because
   ``CTRL.ENABLE`` is 0.
+
+A core reset alone keeps the live and pending step limit and
+``STATUS.LIMITED``, and the next frame takes the last committed limit. A
+configuration reset alone returns ``STEP_LIMIT`` to 0x1FFF and clears
+``STATUS.LIMITED`` and its enable, so software must write the step limit
+again before its next commit if it wants a bound. Added in release 1.1.
 
 In ``test_mode`` each reset pin bypasses its synchronizer and drives its
 domain directly.
@@ -332,6 +357,12 @@ chain on the final netlist. The SRAM enables are held off while
 ``shift`` modes are constrained. Capture, with ``scan_en`` at 0 and
 ``test_mode`` at 1, is not timed by the views.
 
+The ECO of release 1.1 makes each new register a scan flop on the nearest
+chain of its own clock, beside a flop of the same clock leaf, and writes
+its own chain list. The chains of release 1.1 therefore hold the flops of
+the table and the new flops, and a full load can take more shift cycles.
+Added in release 1.1.
+
 10. Views
 =========
 
@@ -499,3 +530,40 @@ and the check did not judge 25,993 to 27,256 markers a draw in 14 rules
 that stock blocks also break. The PDK has
 no LVS deck and no antenna rules. LVS traced the metal and vias to the cell
 pins without extracting devices, and antennas were not checked.
+
+11. Step limit
+==============
+
+After a fast pan, strong scene edges leave residual detail that the
+masking threshold does not remove, and the recursion then moves column
+offsets by its full step in one frame, which leaves a column ghost that
+fades over several frames. ``STEP_LIMIT`` bounds the step of each offset in
+one recursion, in units of 1/16 count (NUC Engine Specification, section
+3.6), and ``STATUS.LIMITED`` reports that a recursion reached the bound.
+Added in release 1.1.
+
+``STEP_LIMIT`` is a live setting, so a new value takes effect at the first
+frame start after its commit, and the frame in progress keeps its own. To
+stop the recursion while the camera moves, software writes 0 to
+``STEP_LIMIT`` and commits, before the start of the first frame that must
+not move the offsets (NUC Engine Interface, section 4.3). Every offset is
+then unloaded as it was loaded. Once the camera has settled, software
+writes the limit it uses in normal operation and commits again. The reset
+value, 0x1FFF, never binds and leaves the recursion as it is in release
+1.0.1. Added in release 1.1.
+
+``LIMITED`` is set when a recursion ends, before the offset unload, so a
+handler of ``FRAME_DONE`` that reads ``STATUS`` already sees the
+``LIMITED`` of the same frame. It is sticky and is cleared by writing 1 to
+``STATUS`` bit 12. ``IRQ_ENABLE`` bit 12 puts it onto ``irq``. With a limit
+of 0 every frame in which any offset would move sets ``LIMITED``, so
+software that stops the recursion this way can clear ``IRQ_ENABLE`` bit 12
+for that time. Added in release 1.1.
+
+A column that lies in both output windows moves twice in a frame, and each
+step is limited on its own, so it can move by up to twice the limit. The
+output windows of the plan's frame do not overlap. Added in release 1.1.
+
+The ``ID`` register is the same in both releases. Software can tell
+release 1.1 by a read of 0x030, which completes with OKAY, while release
+1.0.1 answers SLVERR. Added in release 1.1.
