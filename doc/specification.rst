@@ -238,10 +238,11 @@ limited, whatever the divider gives for it (16,383 for a count of 0).
 Added in release 1.1.
 
 For a count of at least 1, every counted detail is at most ``THRESHOLD``
-in magnitude, and so at most 511, which makes ``|S|`` at most 511 ``n``. With ``GAIN`` at most 255,
-``q`` is at most (130,305 ``n`` + 8 ``n``) / (16 ``n``), which is 8,144.
-The reset value of ``STEP_LIMIT``, 0x1FFF (8,191), therefore never binds,
-and at reset values the recursion gives the offsets of release 1.0.1.
+in magnitude, and so at most 511, which makes ``|S|`` at most 511 ``n``.
+With ``GAIN`` at most 255, ``q`` is at most (130,305 ``n`` + 8 ``n``) /
+(16 ``n``), which the integer division takes to 8,144. The reset value of
+``STEP_LIMIT``, 0x1FFF (8,191), therefore never binds, and at reset values
+the recursion gives the offsets of release 1.0.1.
 Added in release 1.1.
 
 The masking threshold must be set against ``EPS``. Detail is at most about
