@@ -19,6 +19,7 @@ include flow/Makefile.synth
 include flow/Makefile.pnr
 include flow/Makefile.route
 include flow/Makefile.checks
+include flow/Makefile.eco
 
 # ----------------------------------------------------------------------
 # Reference model and vectors
@@ -43,9 +44,10 @@ early-check: place
 ci:
 	scripts/ci.sh
 
-# Every stage from the checkout to GDS and the hand-off views, then the
-# sign-off command and the project's own checks
-signoff: gds views timing
+# Every stage from the checkout to GDS and the hand-off views, for the
+# frozen release 1.0.1 database and the step limit ECO on it, then the
+# sign-off command and the project's own checks on both
+signoff: gds views timing eco-layout
 	scripts/signoff.sh
 
 clean:
