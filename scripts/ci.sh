@@ -94,9 +94,16 @@ check model          python3 model/test_model.py
 # Pass-through buffers of synthesis on bad netlists
 check buffers-bad    tests/insert_buffers_fails.sh
 
-# Testbench, coverage and mutants on the RTL, beside the flow
+# Testbench, coverage and mutants on the RTL, beside the flow, and on the
+# patched copy of the step limit ECO
 start bench          "${signoff_cores[@]}" signoff run signoff/nuc_engine.toml \
                        --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
+if check eco-source  make eco-source; then
+  start eco-bench    "${signoff_cores[@]}" signoff run signoff/nuc_engine_step_limit.toml \
+                       --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco_bench
+else
+  blocked eco-bench "not run: the step limit patches did not apply"
+fi
 
 # Synthesis and the flow through global placement
 flow_steps="early flow-checks-bad place floorplan floorplan-bad flow-constraints_flow flow-constraints_func
@@ -129,6 +136,7 @@ else
 fi
 
 collect bench
+[ -n "${jobs[eco-bench]:-}" ] && collect eco-bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

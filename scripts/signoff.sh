@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
 # signoff.sh
-# Sign-off command and the project's own checks
+# Sign-off command and own checks of both databases
 # ----------------------------------------------------------------------
 
 set -u
@@ -24,16 +24,35 @@ run() {
 
 # Only SIGNOFF PASS is signed off. OPEN exits 0 but is still a miss here.
 signoff_verdict() {
-  signoff run signoff/nuc_engine.toml || return 1
-  grep -q '^SIGNOFF PASS' <(tail -n 1 build/checks/signoff.log)
+  signoff run "$1" || return 1
+  grep -q '^SIGNOFF PASS' <(tail -n 1 "build/checks/$2.log")
 }
 
-run signoff      signoff_verdict
+# ----------------------------------------------------------------------
+# Release 1.0.1, the frozen database
+# ----------------------------------------------------------------------
+
+run signoff      signoff_verdict signoff/nuc_engine.toml signoff
 run own-checks   make own-checks
 run scan-shift   python3 scripts/scan_shift_sim.py build/pnr/final.odb build/pnr/scan_chains_cts.txt \
                    --work build/scan_sim/final
 run four-state   scripts/xcheck.sh --via-yosys
 run latency      python3 scripts/latency_check.py
+
+# ----------------------------------------------------------------------
+# The step limit ECO database
+# ----------------------------------------------------------------------
+
+eco=build/step_limit
+run eco-signoff      signoff_verdict signoff/nuc_engine_step_limit.toml eco-signoff
+run eco-own-checks   make own-checks CHECK_DIR=build/checks/step_limit CHECK_ODB=$eco/pnr/final.odb \
+                       CHECK_GDS=$eco/pnr/final.gds CHECK_CLOCK_SPEF=$eco/pnr/final.spef \
+                       CHECK_SPEF=$eco/pnr/final.spef VIEW_DIR=$eco/views
+run eco-scan-shift   python3 scripts/scan_shift_sim.py $eco/pnr/final.odb $eco/pnr/scan_chains_cts.txt \
+                       --work build/scan_sim/step_limit
+run eco-four-state   scripts/xcheck.sh --via-yosys --rtl $eco/src/rtl --build build/xcheck_step_limit
+run eco-latency      python3 scripts/latency_check.py \
+                       --log build/signoff/nuc_engine-step_limit/bench/run.test=workload.log
 
 if [ "${#failed[@]}" -gt 0 ]; then
   echo "not signed off: ${failed[*]}"
