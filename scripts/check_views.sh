@@ -87,6 +87,48 @@ for model in "${models[@]}"; do
 done
 
 # ----------------------------------------------------------------------
+# Port slacks of each model against the flat view
+# ----------------------------------------------------------------------
+
+# Plain OpenSTA sessions that share no script with the model writer: the
+# flat view with the corner's Liberty and the view SPEF, then each model
+# in a one-cell top, under the mode's hand-off SDC. The ideal-driver runs
+# are judged, those with the SDC's driving cells only shown. Four chains
+# of two threads run at a time.
+slack_chain() {
+    local name=$1 mode=$2 corner=$3 drivers=$4 folder=$work/slack/$1 status=0 stage
+    mkdir -p "$folder"
+    for stage in flat late early compare; do
+        env CHECK_STEP=$stage CHECK_MODE="$mode" CHECK_CORNER="$corner" CHECK_DRIVERS="$drivers" \
+            CHECK_WORK="$folder" VIEW_DIR="$views" CHECK_LIBERTY="${liberty//_SS_/_${corner}_}" \
+            "${sta[@]}" -threads 2 "$root/scripts/check_view_slack.tcl" >"$folder/$stage.log" 2>&1 || status=$?
+        cat "$folder/$stage.log"
+        if [[ $status -ne 0 ]] || ! grep -q '^PASS' "$folder/$stage.log"; then
+            status=1
+            break
+        fi
+    done >"$work/slack_$name.out"
+    echo $status >"$work/slack_$name.status"
+}
+
+chains=()
+for model in "${models[@]}"; do
+    for drivers in ideal sdc; do
+        chains+=("${model/:/_}_$drivers")
+        while [[ $(jobs -rp | wc -l) -ge 4 ]]; do
+            wait -n || true
+        done
+        rm -f "$work/slack_${model/:/_}_$drivers.status"
+        slack_chain "${model/:/_}_$drivers" "${model%:*}" "${model#*:}" $drivers &
+    done
+done
+wait
+
+for name in "${chains[@]}"; do
+    step "slack_$name" bash -c "cat '$work/slack_$name.out'; exit \$(cat '$work/slack_$name.status')"
+done
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
@@ -94,4 +136,5 @@ if [[ ${#failed[@]} -gt 0 ]]; then
     echo "FAIL  check_views: ${failed[*]} (logs in $work)"
     exit 1
 fi
-echo "PASS  check_views: ${#modes[@]} SDC and ${#models[@]} timing model pairs read back (logs in $work)"
+echo "PASS  check_views: ${#modes[@]} SDC and ${#models[@]} timing model pairs read back, port slacks\
+ of every model within tolerance of the flat view (logs in $work)"
