@@ -44,6 +44,9 @@ fi
 # late, early, hold: 3 ps optimism each, on the late clock-to-output of
 # base_tdata[0] (late model), its early one (early model) and the hold of
 # pix_tdata[0] (late model, judged when it is read on its own).
+# slack_setup, slack_hold: 3 ps less setup on pix_tdata[0] in the late
+# model and 3 ps less hold in the early model, on both edges, for the
+# port slack check.
 python3 - "$views" "$work" <<'PY'
 import re
 import sys
@@ -91,6 +94,12 @@ timing = block.index("timing()")
 open(f"{work}/no_arc.lib", "w").write(late[:start] + block[:timing] + "}\n" + late[end:])
 
 open(f"{work}/late.lib", "w").write(shifted(late, "base_tdata[0]", "rising_edge", "cell_rise", -3.0))
+open(f"{work}/optimistic_setup.lib", "w").write(
+    shifted(shifted(late, "pix_tdata[0]", "setup_rising", "rise_constraint", -3.0),
+            "pix_tdata[0]", "setup_rising", "fall_constraint", -3.0))
+open(f"{work}/optimistic_hold.lib", "w").write(
+    shifted(shifted(early, "pix_tdata[0]", "hold_rising", "rise_constraint", -3.0),
+            "pix_tdata[0]", "hold_rising", "fall_constraint", -3.0))
 open(f"{work}/early.lib", "w").write(shifted(early, "base_tdata[0]", "rising_edge", "cell_fall", 3.0))
 open(f"{work}/hold.lib", "w").write(
     shifted(late, "pix_tdata[0]", "hold_rising", "rise_constraint", -3.0))
@@ -162,6 +171,64 @@ model_run unpaired "$work/no_arc.lib"             "$early" "scan_out\[0\] timing
 model_run late    "$work/late.lib"                "$early" "base_tdata\[0\] core_clk .* rise late optimistic by 3"
 model_run early   "$late"                "$work/early.lib" "base_tdata\[0\] core_clk .* fall early optimistic by 3"
 model_run hold    "$work/hold.lib"                ""       "pix_tdata\[0\] core_clk .* rise hold optimistic by 3"
+
+# ----------------------------------------------------------------------
+# Port slacks against the flat view
+# ----------------------------------------------------------------------
+
+# slack_step NAME STEP [MODEL]: one session of the port slack check in
+# the folder of NAME, with the flat figures of the undamaged run
+slack_step() {
+    local name=$1 stage=$2 model=${3:-}
+    CHECK_STEP=$stage CHECK_MODE=func CHECK_CORNER=SS CHECK_DRIVERS=ideal CHECK_WORK=$work/slack_$name \
+        CHECK_MODEL=$model VIEW_DIR=$views CHECK_LIBERTY=$liberty \
+        "${sta[@]}" -threads 2 "$root/scripts/check_view_slack.tcl" >"$work/slack_${name}_$stage.log" 2>&1
+}
+
+# slack_case NAME SIDE MODEL PATTERN: the model of SIDE replaced, then
+# compared; the check must fail with PATTERN among its lines
+slack_case() {
+    local name=$1 side=$2 model=$3 expected=$4 status=0
+    mkdir -p "$work/slack_$name"
+    cp "$work/slack_good/"{flat,late,early}.txt "$work/slack_good/reference_pins.tcl" "$work/slack_$name/"
+    rm -f "$work/slack_$name/$side.txt"
+    slack_step "$name" "$side" "$model" || true
+    slack_step "$name" compare || status=$?
+    expect "slack_$name" "$work/slack_${name}_compare.log" "$expected" $status
+}
+
+rm -rf "$work"/slack_*
+if ! slack_step good flat || ! slack_step good late || ! slack_step good early; then
+    tail -n 3 "$work"/slack_good_*.log
+    echo "could not take the port slacks of the undamaged views"
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+fi
+
+# The undamaged models must compare every port and miss none at
+# pix_tdata[0], where the damage below goes
+slack_step good compare || true
+tail -n 1 "$work/slack_good_compare.log"
+if grep -q '^Worst optimism' "$work/slack_good_compare.log" &&
+    ! grep -Eq '^MISS .*pix_tdata\[0\]' "$work/slack_good_compare.log"; then
+    echo "the check finds no fault at pix_tdata[0] in the undamaged models"
+    passed=$((passed + 1))
+else
+    echo "the check did not compare the undamaged models cleanly at pix_tdata[0]"
+    failed=$((failed + 1))
+fi
+
+slack_case setup  late  "$work/optimistic_setup.lib" "setup pix_tdata\[0\]: model slack better by 3\.00"
+slack_case hold   early "$work/optimistic_hold.lib"  "hold pix_tdata\[0\]: model slack better by 3\.00"
+slack_case no_arc late  "$work/no_arc.lib"           "setup scan_out\[0\]: no figure from the model"
+
+# A figure file with a line the check cannot read
+mkdir -p "$work/slack_unread"
+cp "$work/slack_good/"{flat,late,early}.txt "$work/slack_unread/"
+echo "setup pix_tdata[0] n/a" >>"$work/slack_unread/early.txt"
+status=0
+slack_step unread compare || status=$?
+expect slack_unread "$work/slack_unread_compare.log" "early.txt line [0-9]+ not understood" $status
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
