@@ -434,8 +434,11 @@ pin's own capacitance in the model, which stands for the block's wire to
 the port. The transition tables and the clock tree path arcs are those
 of ``write_timing_model``, without derates, so the models hold for
 propagated clocks at the top. The input arcs assume an ideal driver at
-the pin, and the SoC times its own driver of each input. The PDK has one
-set of extraction rules, and the one SPEF serves every corner.
+the pin, and the SoC times its own driver of each input. The check arcs
+and the clock tree path arcs are scalars without a slew index, so a slow
+edge at a pin delays the block's first stages in the flat view but not in
+the model (section 10.3). The PDK has one set of extraction rules, and
+the one SPEF serves every corner.
 
 The reset pins carry recovery arcs against the clock at the registers.
 The bound of 943 ps that the constraints set on them without clock
@@ -496,7 +499,108 @@ at different registers.
    ``shift`` FF      26.6 ps  14.3 ps  18.6 ps          39.8 ps
    ================  =======  =======  ===============  ================
 
-10.3 Shift constraints
+10.3 Port slack check
+---------------------
+
+``make check-views`` also times each model as the SoC does, with no
+script in common with the model writer, so that a wrong definition of a
+model figure cannot pass. For each mode and corner, a plain OpenSTA
+session reads the view netlist with the kit's Liberty of the corner and
+the SRAM Liberty, the view SPEF and the mode's hand-off SDC, with its
+derates and propagated clocks. The late model and then the early model
+are each read in a session of their own, placed once in a one-cell top
+under the same SDC. The flat view and the late model give the worst
+setup slack of every port, and the flat view and the early model its
+worst hold slack. An input's slack is the worst over the paths that end
+inside the block, and an output's the worst over every path into it.
+
+Three kinds of SDC command name pins inside the block, and the top reads
+them as follows:
+
+* A port delay on a reference pin moves onto its clock, with the flat
+  view's late or early clock arrival at that pin added to an input delay
+  or taken from an output delay (842 port delays in each mode).
+* A case value on a pin inside the block is left out, because the model
+  was written in its mode (6,799 pins in ``shift`` mode).
+* The derates stay, but the model cell is not derated again, because its
+  values hold them.
+
+The judged comparison leaves the SDC's driving cells out in both views,
+because every arc of the models assumes an ideal driver (section 10.1).
+A second comparison with ``BUFx2_ASAP7_75t_L`` on every input, as the
+SDC sets it, is shown and not judged.
+
+The reset pins' bound of 943 ps without clock latency ends at registers
+in the flat view, but at setup arcs that include the clock latency in
+the models. In ``shift`` mode the bounds from the reset pins to ten
+outputs also leave out the arrival at the reference pin in the flat view
+only. These figures are shown and not judged. The reset pins are then
+timed with an input delay of 0 ps against each clock and without the
+bounds, and every port that had a bounded figure is judged again.
+
+A port fails when its model slack is better than the flat view's by more
+than 0.5 ps, the tolerance of the arc check, or worse by more than 5 ps.
+A port with a figure on one side only, a figure file with a line that
+cannot be read or with no figure, and a session that stops all fail, and
+a failure fails ``make signoff``. ``tests/check_views_fails.sh`` shows
+the check naming a setup and a hold arc each made 3 ps optimistic and a
+clock-to-output arc removed.
+
+On pnr-23's release build (run views-01) the check fails in every mode
+and corner. Every input agrees within 0.002 ps, the reset pins included.
+Every output is faster in both models than in the flat view, so its
+setup slack is optimistic and its hold slack pessimistic by the amounts
+below (model slack less flat slack, ideal drivers).
+
+.. table:: The table gives the port slack check on pnr-23's release build.
+
+   ================  ===============  =================  =================  ======
+   Mode and corner   Inputs           Output setup       Output hold        Misses
+   ================  ===============  =================  =================  ======
+   ``func`` SS       within 0.001 ps  +1.01 to +3.19 ps  -0.77 to -2.36 ps  214
+   ``func`` TT       within 0.001 ps  +0.83 to +2.41 ps  -0.66 to -1.90 ps  214
+   ``func`` FF       within 0.001 ps  +0.71 to +2.07 ps  -0.61 to -1.66 ps  214
+   ``shift`` SS      within 0.002 ps  +1.00 to +3.19 ps  -0.77 to -2.36 ps  224
+   ``shift`` FF      within 0.002 ps  +0.71 to +2.07 ps  -0.61 to -1.66 ps  224
+   ================  ===============  =================  =================  ======
+
+The largest figures are at ``det_tdata[32]`` at SS and ``det_tdata[50]``
+at TT and FF. The ten extra misses in ``shift`` mode are the outputs
+judged again after the reset bounds, within the same range. The cause is
+in the model writer. It sets 10 fF and then 40 fF on the outputs after
+the database has been timed, and OpenSTA then times each output net
+without its SPEF. At SS the output buffer of ``det_tdata[32]`` drives
+exactly 10 fF with no wire delay to the pin, against 10.814 fF and 2.20
+ps of wire in the flat view, where the SDC's load is set before the
+first timing update. The arc check (section 10.2) takes its figures the
+same way, which is why it agreed within 0.005 ps. Until the models are
+written again, the late models' clock-to-output is up to 3.19 ps early
+at SS, and the SoC must add that to its setup budget at the outputs.
+
+With the SDC's driving cells the models differ far more, as the table
+below shows. A ``BUFx2_ASAP7_75t_L`` driving 10 fF gives a slow edge at
+the clock and data pins, which delays the first stages of the flat view
+but changes no scalar arc of a model. At the inputs the clock and the
+data are delayed alike and the effect mostly cancels, while at the
+outputs only the clock's delay remains. The models are therefore exact
+for a sharp edge at every pin only.
+
+.. table:: The table gives the worst differences on pnr-23's release build with the SDC's driving cells, model slack less flat slack.
+
+   ================  ===========  ===========  ============  ============
+   Mode and corner   Input setup  Input hold   Output setup  Output hold
+   ================  ===========  ===========  ============  ============
+   ``func`` SS       +5.51 ps     +6.34 ps     +21.75 ps     -18.58 ps
+   ``func`` TT       +2.58 ps     +3.45 ps     +13.30 ps     -11.85 ps
+   ``func`` FF       +2.00 ps     +2.54 ps     +9.05 ps      -7.86 ps
+   ``shift`` SS      +5.51 ps     +6.34 ps     +21.75 ps     -18.58 ps
+   ``shift`` FF      +2.00 ps     +2.54 ps     +9.05 ps      -7.86 ps
+   ================  ===========  ===========  ============  ============
+
+The port slack check took 3 minutes of ``make check-views`` in run
+views-01, four chains of OpenSTA sessions at two threads each.
+
+10.4 Shift constraints
 ----------------------
 
 A constant 1 on the test enable (``SE``) of an ASAP7 clock gate removes
@@ -520,7 +624,7 @@ hand-off SDC at FF can differ from it on port paths: in pnr-23 the worst
 ``func`` setup at FF read 0.3 ps more (``ofs_out_tvalid``), and every
 other worst slack at FF was equal.
 
-10.4 Limits of the checks
+10.5 Limits of the checks
 -------------------------
 
 The checks behind the views have limits of their own. The sign-off runs

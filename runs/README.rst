@@ -147,3 +147,6 @@ The records give the cause, the fix and the figures of each run.
 * ``pnr-23.rst``: release 1.0.1 from a clean clone; SIGNOFF PASS and
   every own check, hold ECO passes (+5.1 ps at FF), late and early
   timing models checked on every port.
+* ``views-01.rst``: the models of pnr-23 timed as a block against the
+  flat view; every output's clock-to-output up to 3.19 ps early, because
+  the writer times the output loads without their SPEF.
