@@ -514,8 +514,7 @@ setup slack of every port, and the flat view and the early model its
 worst hold slack. An input's slack is the worst over the paths that end
 inside the block, and an output's the worst over every path into it.
 
-Three kinds of SDC command name pins inside the block, and the top reads
-them as follows:
+The top reads the SDC as written, with three exceptions:
 
 * A port delay on a reference pin moves onto its clock, with the flat
   view's late or early clock arrival at that pin added to an input delay
