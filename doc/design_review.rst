@@ -162,9 +162,9 @@ its run. A port slack check added after the release found a sixth case
    H5    minor     The netlist moved with the length of the      Pass-through buffers inserted in net order,   Synthesis in six folders and settings gave one netlist
                    checkout path, the locale and Yosys's         Yosys's own source attributes deleted         (repro-02), and pnr-22 and pnr-23 the same one
                    install folder
-   H6    serious   The arc check took its reference figures      Open. The writer must time each output load   ``make check-views`` times each model as a block against the
-                   with the model writer's own procedures, and   with the load in place before its first       flat view and fails every output of pnr-23's release build
-                   passed clock-to-output arcs timed without     timing update (integration notes, section     (views-01). ``tests/check_views_fails.sh`` rejects a setup and
-                   the output nets' SPEF, 0.7 to 3.2 ps early    10.3)                                         a hold slack each 3 ps optimistic and a missing
+   H6    serious   The arc check took its reference figures      Open. The writer must read the SPEF again     ``make check-views`` times each model as a block against the
+                   with the model writer's own procedures, and   after it sets each output load, which gave    flat view and fails every output of pnr-23's release build
+                   passed clock-to-output arcs timed without     func SS models within 0.005 ps of the flat    (views-01). ``tests/check_views_fails.sh`` rejects a setup and
+                   the output nets' SPEF, 0.7 to 3.2 ps early    view (views-01)                               a hold slack each 3 ps optimistic and a missing
                                                                                                                clock-to-output
    ====  ========  ============================================  ============================================  ==============================================================

@@ -572,9 +572,12 @@ without its SPEF. At SS the output buffer of ``det_tdata[32]`` drives
 exactly 10 fF with no wire delay to the pin, against 10.814 fF and 2.20
 ps of wire in the flat view, where the SDC's load is set before the
 first timing update. The arc check (section 10.2) takes its figures the
-same way, which is why it agreed within 0.005 ps. Until the models are
-written again, the late models' clock-to-output is up to 3.19 ps early
-at SS, and the SoC must add that to its setup budget at the outputs.
+same way, which is why it agreed within 0.005 ps. A copy of the writer
+that reads the SPEF again after each load wrote ``func`` SS models
+within 0.005 ps of the flat view at every port, and the check passed on
+them. Until the models are written again, the late models'
+clock-to-output is up to 3.19 ps early at SS, and the SoC must add that
+to its setup budget at the outputs.
 
 With the SDC's driving cells the models differ far more, as the table
 below shows. A ``BUFx2_ASAP7_75t_L`` driving 10 fF gives a slow edge at
