@@ -92,9 +92,11 @@ of the flat view.
 
    PASS  check_view_slack func SS compare, ideal drivers: no port slack of the models better than the flat view's by more than 0.5 ps, 0 worse by more
 
-The flow is not changed here. The fix belongs in
-``flow/pnr/model_setup.tcl``, which the arc check's reference script
-also sources, so that the arc check's reference moves with the models.
+The arc check, whose reference still came from the unchanged
+procedure, failed the corrected pair with 875 misses (early delays up to
+5.43 ps optimistic against it). The flow is not changed here. The fix
+belongs in ``flow/pnr/model_setup.tcl``, which the arc check's reference
+script also sources, so that the reference moves with the models.
 
 4. Driving cells
 ================
