@@ -44,9 +44,9 @@ fi
 # late, early, hold: 3 ps optimism each, on the late clock-to-output of
 # base_tdata[0] (late model), its early one (early model) and the hold of
 # pix_tdata[0] (late model, judged when it is read on its own).
-# slack_setup, slack_hold: 3 ps less setup on pix_tdata[0] in the late
-# model and 3 ps less hold in the early model, on both edges, for the
-# port slack check.
+# optimistic_setup, optimistic_hold: 3 ps less setup on pix_tdata[0] in
+# the late model and 3 ps less hold in the early model, on both edges, for
+# the port slack check.
 python3 - "$views" "$work" <<'PY'
 import re
 import sys
