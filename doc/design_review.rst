@@ -138,7 +138,8 @@ that netlist found one more case.
 The release review of release 1.0 found five more cases in its
 hand-off views and its rebuild. Release 1.0.1 fixes them, and pnr-23 is
 its run. A port slack check added after the release found a sixth case
-(H6) in pnr-23's release build, which is open.
+(H6) in pnr-23's release build. The writer is fixed, and the views that
+it writes for pnr-23's database pass the check (views-02).
 
 .. table:: The table lists the findings of the hand-off review.
 
@@ -162,9 +163,45 @@ its run. A port slack check added after the release found a sixth case
    H5    minor     The netlist moved with the length of the      Pass-through buffers inserted in net order,   Synthesis in six folders and settings gave one netlist
                    checkout path, the locale and Yosys's         Yosys's own source attributes deleted         (repro-02), and pnr-22 and pnr-23 the same one
                    install folder
-   H6    serious   The arc check took its reference figures      Open. The writer must read the SPEF again     ``make check-views`` times each model as a block against the
-                   with the model writer's own procedures, and   after it sets each output load, which gave    flat view and fails every output of pnr-23's release build
-                   passed clock-to-output arcs timed without     func SS models within 0.005 ps of the flat    (views-01). ``tests/check_views_fails.sh`` rejects a setup and
-                   the output nets' SPEF, 0.7 to 3.2 ps early    view (views-01)                               a hold slack each 3 ps optimistic and a missing
-                                                                                                               clock-to-output
+   H6    serious   The arc check took its reference figures      The writer reads the SPEF again after it      ``make check-views`` times each model as a block against the
+                   with the model writer's own procedures, and   sets each output load                         flat view (views-01). The views of pnr-23's database written
+                   passed clock-to-output arcs timed without                                                   after the fix pass it, every port within 0.005 ps in every
+                   the output nets' SPEF, 0.7 to 3.2 ps early                                                  mode and corner (views-02). ``tests/check_views_fails.sh``
+                                                                                                               rejects a setup and a hold slack each 3 ps optimistic and a
+                                                                                                               missing clock-to-output
+   ====  ========  ============================================  ============================================  ==============================================================
+
+5. Change review
+================
+
+The change request for release 1.1 (Change Request: Offset Step Limit)
+was reviewed before any work on it. Its six findings (S1 to S6 of this
+section, not those of section 2) are fixed in the change request itself,
+and each is covered as the table gives.
+
+.. table:: The table lists the findings of the change review.
+
+   ====  ========  ============================================  ============================================  ==============================================================
+   ID    Severity  Failing case                                  Fix                                           Cover
+   ====  ========  ============================================  ============================================  ==============================================================
+   S1    serious   A configuration reset at a frame start gave   The pending ``STEP_LIMIT`` has no reset, as   ``reset_cfg`` asserts and releases ``cfg_rst_n`` at each core
+                   that frame the reset limit with the rest of   the other pending fields                      edge around a frame start with a committed limit of 0 and
+                   the committed set                                                                           checks that the frame runs with one whole set
+   S2    serious   The patched copy could be synthesized only    The copy is synthesized by the frozen script  ``make signoff`` builds and signs off both configurations; the
+                   over the frozen netlist, and a sign-off of    in a folder of its own, and the ECO's         frozen netlist keeps its checksum (6af88c18)
+                   the copy read the frozen RTL and cases        description names the copy's RTL, bench and
+                                                                 cases
+   S3    serious   Repairing only the changed logic left the     The whole design is timed at SS and FF in     The hold passes of the ECO run and the ECO configuration's
+                   frozen hold margin unprotected against the    both modes after the ECO route, and the hold  slack check
+                   ECO route and the new leaf sinks              passes buffer every endpoint below target
+   S4    serious   "The nearest chain" put new ``core_clk``      Each new flop goes on the nearest chain of    Scan shift simulation and the sign-off on the ECO database,
+                   flops on the ``cfg_clk`` chain                its own clock, beside a flop of its leaf,     with the ECO's own chain list
+                                                                 with a chain list of the ECO's own
+   S5    serious   Copying whole fan-in cones added 500 to 700   Copies cut at nets proved equal in the        The ``[frozen]`` figures against the ECO configuration's goal
+                   cells, above the budget                       frozen netlist; the budget is three times     of 2,562 cells added
+                                                                 the synthesized difference, buffers
+                                                                 included
+   S6    minor     A column with every pixel masked raised       Only offsets with a count of at least 1 are   ``edges`` runs masked columns and rows at reset values and
+                   ``LIMITED`` at reset values, from the         compared, on every bit of the quotient        checks that ``LIMITED`` stays 0
+                   divider's quotient of 0 by 0
    ====  ========  ============================================  ============================================  ==============================================================

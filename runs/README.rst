@@ -150,3 +150,5 @@ The records give the cause, the fix and the figures of each run.
 * ``views-01.rst``: the models of pnr-23 timed as a block against the
   flat view; every output's clock-to-output up to 3.19 ps early, because
   the writer times the output loads without their SPEF.
+* ``views-02.rst``: the views of pnr-23's database written again with the
+  writer fixed; every port within 0.005 ps of the flat view.

@@ -75,7 +75,8 @@ foreach lib $liberty {
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_db $odb_file
-read_spef $spef
+set model_spef $spef
+read_spef $model_spef
 read_sdc_ideal_drivers $sdc_file {set_input_delay set_output_delay}
 
 # ----------------------------------------------------------------------

@@ -120,11 +120,21 @@ proc input_figures {inputs} {
   return $figures
 }
 
+# OpenSTA times a net without its SPEF once a load is set on its port
+# after the first timing update, so the models of pnr-23 left out the
+# wire of every output net (det_tdata[32] at SS: 454.34 ps against
+# 457.53 ps in the flat view, run views-01). The SPEF that the session
+# read, ::model_spef, is read again after each load.
+proc load_outputs {load outputs} {
+  set_load $load $outputs
+  read_spef $::model_spef
+}
+
 # Late and early clock-to-output of each output by launch clock: output,
 # clock, late or early, rise or fall, at the given load on every output.
 proc output_figures {outputs load} {
   set figures {}
-  set_load $load $outputs
+  load_outputs $load $outputs
   foreach clock [all_clocks] {
     set_output_delay 0 -clock $clock $outputs
     foreach rf {rise fall} {
@@ -149,7 +159,7 @@ proc through_figures {inputs outputs load} {
   set clock_ports [clock_ports]
   unset_path_exceptions -hold -from $inputs
   set clock [lindex [all_clocks] 0]
-  set_load $load $outputs
+  load_outputs $load $outputs
   set_output_delay 0 -clock $clock $outputs
   foreach port $inputs {
     set name [get_full_name $port]

@@ -21,7 +21,8 @@ foreach lib $::env(VIEW_LIBERTY) {
 
 set ::clock_tree_built 1
 read_db $::env(PNR_DIR)/final.odb
-read_spef $::env(PNR_DIR)/final.spef
+set model_spef $::env(PNR_DIR)/final.spef
+read_spef $model_spef
 read_sdc_ideal_drivers $::env(PNR_SDC) {set_input_delay set_output_delay}
 
 # ----------------------------------------------------------------------
