@@ -47,7 +47,7 @@ ci:
 # Every stage from the checkout to GDS and the hand-off views, for the
 # frozen release 1.0.1 database and the step limit ECO on it, then the
 # sign-off command and the project's own checks on both
-signoff: gds views timing eco-layout
+signoff: gds views timing
 	scripts/signoff.sh
 
 clean:

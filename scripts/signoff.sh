@@ -32,6 +32,19 @@ signoff_verdict() {
 # Release 1.0.1, the frozen database
 # ----------------------------------------------------------------------
 
+# The ECO's layout stages start from the frozen database and run beside
+# its sign-off
+echo "=== eco-layout (started)"
+make eco-layout > build/checks/eco-layout.make.log 2>&1 &
+eco_layout=$!
+
+eco_layout_done() {
+  local status=0
+  wait "$eco_layout" || status=$?
+  tail -n 20 build/checks/eco-layout.make.log
+  return "$status"
+}
+
 run signoff      signoff_verdict signoff/nuc_engine.toml signoff
 run own-checks   make own-checks
 run scan-shift   python3 scripts/scan_shift_sim.py build/pnr/final.odb build/pnr/scan_chains_cts.txt \
@@ -44,6 +57,7 @@ run latency      python3 scripts/latency_check.py
 # ----------------------------------------------------------------------
 
 eco=build/step_limit
+run eco-layout       eco_layout_done
 run eco-signoff      signoff_verdict signoff/nuc_engine_step_limit.toml eco-signoff
 run eco-own-checks   make own-checks CHECK_DIR=build/checks/step_limit CHECK_ODB=$eco/pnr/final.odb \
                        CHECK_GDS=$eco/pnr/final.gds CHECK_CLOCK_SPEF=$eco/pnr/final.spef \

@@ -96,6 +96,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+set frozen_nets [lmap net [$block getNets] {$net getName}]
 remove_fillers
 global_route -start_incremental
 
@@ -489,8 +490,60 @@ foreach inst [$block getInsts] {
 }
 set_repair_cells
 estimate_parasitics -placement
+
+# A frozen net that feeds three new loads or more gives them a buffer of
+# their own. In eco-02 the reset term of the register file's write
+# enables, a frozen AOI21x1, took 40 copied loads and read 30.6 fF
+# against its 23.04 fF limit.
+set isolated 0
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $name
+    } elseif {[dict exists $new_names $name]} {
+      lappend new_loads [list $name [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $new_loads] < 3 || ($driver ne "" && [dict exists $new_names $driver])} {
+    continue
+  }
+  set points {}
+  set pins {}
+  foreach pin $new_loads {
+    lassign $pin inst_name mterm
+    lappend points [centre [$block findInst $inst_name]]
+    lappend pins [sta::find_pin $inst_name/$mterm]
+  }
+  lassign [mean_point $points $middle] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_split_$isolated -net_name eco_split_net_$isolated
+  incr isolated
+}
+note [format "ECO: %d frozen nets give their new loads a buffer" $isolated]
+
+# Frozen nets are left to the frozen database's own repair
+set untouchable_nets {}
+foreach name $frozen_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouchable_nets $net
+  }
+}
+repair_design
 note [format "ECO: setup at SS before repair %.1f ps" [sta::worst_slack -max]]
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence "sizeup,buffer"
 note [format "ECO: setup at SS after repair %.1f ps (placement estimate)" [sta::worst_slack -max]]
 set added_names [dict create]
 foreach inst $added {
@@ -498,6 +551,9 @@ foreach inst $added {
 }
 foreach inst $untouchable {
   $inst setDoNotTouch 0
+}
+foreach net $untouchable_nets {
+  $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && ![dict exists $added_names [$inst getName]]} {
