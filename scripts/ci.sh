@@ -94,6 +94,10 @@ check model          python3 model/test_model.py
 # Pass-through buffers of synthesis on bad netlists
 check buffers-bad    tests/insert_buffers_fails.sh
 
+# The ECO's plan on a change hidden from simulation, and its patch step
+# and prover on damaged inputs
+check eco-bad        tests/eco_fails.sh
+
 # Testbench, coverage and mutants on the RTL, beside the flow, and on the
 # patched copy of the step limit ECO
 start bench          "${signoff_cores[@]}" signoff run signoff/nuc_engine.toml \

@@ -32,7 +32,7 @@ ln -sfn ../../../platform "$src/build/platform"
 tar -cf - $files | tar -xf - -C "$src"
 
 for patch in $list; do
-    if ! patch -p1 -d "$src" --batch --forward --no-backup-if-mismatch -r - <"$patch" >"$out/$(basename "$patch").log" 2>&1; then
+    if ! patch -p1 -d "$src" --batch --forward --fuzz=0 --no-backup-if-mismatch -r - <"$patch" >"$out/$(basename "$patch").log" 2>&1; then
         cat "$out/$(basename "$patch").log" >&2
         echo "eco_source: $patch does not apply to the frozen sources" >&2
         exit 1
