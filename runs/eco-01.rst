@@ -3,9 +3,9 @@
 .. First step limit ECO: cone copies at synthesis sizes
 .. ----------------------------------------------------------------------
 
-===========================================================
+============================================================
 eco-01: first step limit ECO, cone copies at synthesis sizes
-===========================================================
+============================================================
 
 1. Target
 =========

@@ -9,7 +9,7 @@
 package require json
 source [file join $::env(PNR_SCRIPTS) corners.tcl]
 source [file join $::env(PNR_SCRIPTS) scan_chains.tcl]
-load_stage $::env(ECO_INPUT)
+load_routed $::env(ECO_INPUT) $::env(ECO_SPEF)
 set_routing
 
 set db      [ord::get_db]
@@ -97,6 +97,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 set frozen_nets [lmap net [$block getNets] {$net getName}]
+# Frozen loads near the slew limit
+# The ECO route also moves frozen wires. In eco-02 it took the long net
+# to u_offset_store.memory_address_q[0]/D, at 313 ps against the 320 ps
+# limit at SS in pnr-23, to 329 ps. Each frozen load above 85% of the
+# limit at SS or FF gets a buffer halfway along its net, which the frozen
+# database's own timing leaves ample slack for.
+set slew_limit 320.0
+set_max_transition [expr {0.85 * $slew_limit}] [current_design]
+set near_limit {}
+report_check_types -max_slew -violators > $reports/eco_slew_near_limit.rpt
+set_max_transition $slew_limit [current_design]
+set in [open $reports/eco_slew_near_limit.rpt]
+while {[gets $in line] >= 0} {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin] && [lsearch -exact $near_limit $pin] < 0} {
+    lappend near_limit $pin
+  }
+}
+close $in
+
 remove_fillers
 global_route -start_incremental
 
@@ -267,6 +286,44 @@ proc mean_point {points fallback} {
     set y [expr {$y + [lindex $point 1]}]
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Buffers on frozen loads near the slew limit
+set slew_buffers 0
+foreach name $near_limit {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} [file dirname $name]]/[file tail $name]]
+  }
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "ECO: no pin $name for its slew buffer"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  lassign [centre [$iterm getInst]] x y
+  if {$driver ne ""} {
+    lassign [mean_point [list [list $x $y] [centre $driver]] {}] x y
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  set buffer ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  if {$buffer eq "" || $buffer eq $driver} {
+    error "ECO: no slew buffer before $name"
+  }
+  lappend added $buffer
+  note "ECO: [$buffer getName] halfway to $name, a frozen load near the slew limit"
+  incr slew_buffers
 }
 
 set die [$block getCoreArea]
