@@ -86,6 +86,11 @@ pnr-23  61,991  6,795  flow  clock tree    +8.3      0         +9.9   --        
 pnr-23  61,991  6,795  flow  global route  -0.4      -0.0004   +5.9   0         --   --
 pnr-23  61,991  6,795  flow  routed, fill  +21.3     0         -8.5   --        0    --
 pnr-23  61,991  6,795  func  final         +21.3     0         +5.1   --        0    --
+eco-01  62,845  6,840  func  ECO route     -241.6    --        +5.1   --        0    --
+eco-02  62,845  6,840  func  ECO route     +20.6     0         +5.1   --        0    --
+eco-02  62,845  6,840  func  final         +20.6     0         +5.1   --        0    --
+eco-03  62,845  6,840  func  ECO route     +19.6     0         +4.8   --        0    --
+eco-03  62,845  6,840  func  final         +19.8     0         +5.7   --        0    --
 ======  ======  =====  ====  ============  ========  ========  =====  ========  ===  ==========
 
 2. Records
@@ -152,3 +157,11 @@ The records give the cause, the fix and the figures of each run.
   the writer times the output loads without their SPEF.
 * ``views-02.rst``: the views of pnr-23's database written again with the
   writer fixed; every port within 0.005 ps of the flat view.
+* ``eco-01.rst``: the target of the step limit ECO (2,562 cells added),
+  its proved plan, and a first ECO at synthesis sizes, -241.6 ps at SS.
+* ``eco-02.rst``: the ECO with setup repair of the new cells; design
+  rules missed on a frozen net with 40 new loads and on a frozen long net
+  that the route moved.
+* ``eco-03.rst``: the ECO with buffers for new loads and for frozen
+  loads near the slew limit; SIGNOFF PASS with 29 checks in the working
+  build, 840 cells added and no frozen cell moved.
