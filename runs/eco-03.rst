@@ -84,8 +84,22 @@ one, ``u_box1.u_raw4.u_macro/ce_in``, at +19.8 ps against +21.4 ps in
 pnr-23, which the ECO route's moved wires explain; the step registers
 read +56.7 ps or more (the flow's final timing report).
 
+The project's own checks passed on the same build, with the ECO's
+database, SPEF, GDS, views and chain list:
+
+.. code-block:: text
+
+   PASS  check_outline: aspect ratio 1.037, SLVT 16.17 %, floorplan utilization 55.55 %
+   PASS  check_clocks: core_clk skew 43.3 ps, insertion 362.2 ps; cfg_clk skew 7.8 ps, offset -2.3 ps
+   PASS  check_gds_layers: no shape on M8 M9 V7 V8
+   PASS  grid_share: grid takes 16.6 % of M6 and 21.9 % of M7; M6 over macros 19.4 % with signals
+   PASS  check_views: 2 SDC and 5 timing model pairs read back, port slacks of every model within tolerance of the flat view
+   SCAN SHIFT PASS: 16 chains, 6836 flops
+   XCHECK PASS every control output known for 400 core_clk cycles after a reset of 8
+   LATENCY PASS: worst latency 2627 cycles, bound 2632 cycles (4 x 648 + 40), 5 to spare
+
 4. Open
-=======
+========
 
 The ``cfg_clk`` tree of pnr-23 has 18 leaves with 20 sinks each but one
 with 13, so 7 of the 29 new ``cfg_clk`` flops fit within the planned
