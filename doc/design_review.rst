@@ -3,9 +3,9 @@
 .. Review findings on the plan and their cover
 .. ----------------------------------------------------------------------
 
-==========================
+========================
 NUC Engine Design Review
-==========================
+========================
 
 1. Findings
 ===========
@@ -188,17 +188,17 @@ and each is covered as the table gives.
                    that frame the reset limit with the rest of   the other pending fields                      edge around a frame start with a committed limit of 0 and
                    the committed set                                                                           checks that the frame runs with one whole set
    S2    serious   The patched copy could be synthesized only    The copy is synthesized by the frozen script  ``make signoff`` builds and signs off both configurations; the
-                   over the frozen netlist, and a sign-off of    in a folder of its own, and the ECO's         frozen netlist keeps its checksum (6af88c18)
+                   over the frozen netlist, and a sign-off of    in a folder of its own, and the ECO's         frozen netlist keeps its checksum (6af88c18, eco-04)
                    the copy read the frozen RTL and cases        description names the copy's RTL, bench and
                                                                  cases
-   S3    serious   Repairing only the changed logic left the     The whole design is timed at SS and FF in     The hold passes of the ECO run and the ECO configuration's
-                   frozen hold margin unprotected against the    both modes after the ECO route, and the hold  slack check
+   S3    serious   Repairing only the changed logic left the     The whole design is timed at SS and FF in     The hold passes of the ECO run (two endpoints buffered at FF in
+                   frozen hold margin unprotected against the    both modes after the ECO route, and the hold  eco-03, both frozen) and the ECO configuration's slack check
                    ECO route and the new leaf sinks              passes buffer every endpoint below target
    S4    serious   "The nearest chain" put new ``core_clk``      Each new flop goes on the nearest chain of    Scan shift simulation and the sign-off on the ECO database,
-                   flops on the ``cfg_clk`` chain                its own clock, beside a flop of its leaf,     with the ECO's own chain list
+                   flops on the ``cfg_clk`` chain                its own clock, beside a flop of its leaf,     with the ECO's own chain list: 16 chains, 6,836 flops (eco-03)
                                                                  with a chain list of the ECO's own
    S5    serious   Copying whole fan-in cones added 500 to 700   Copies cut at nets proved equal in the        The ``[frozen]`` figures against the ECO configuration's goal
-                   cells, above the budget                       frozen netlist; the budget is three times     of 2,562 cells added
+                   cells, above the budget                       frozen netlist; the budget is three times     of 2,562 cells added: 840 (eco-03)
                                                                  the synthesized difference, buffers
                                                                  included
    S6    minor     A column with every pixel masked raised       Only offsets with a count of at least 1 are   ``edges`` runs masked columns and rows at reset values and

@@ -368,7 +368,10 @@ Added in release 1.1.
 
 ``make views`` writes the hand-off views of the signed-off database under
 ``build/views``. Each pair of timing models comes from a session that
-holds one corner and one mode only.
+holds one corner and one mode only. The views of release 1.1 are those
+of the ECO database, which ``make signoff`` writes under
+``build/step_limit/views`` with the same files and the same sessions;
+``build/views`` then holds those of release 1.0.1. Added in release 1.1.
 
 .. table:: The table lists the hand-off views.
 

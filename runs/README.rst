@@ -91,6 +91,7 @@ eco-02  62,845  6,840  func  ECO route     +20.6     0         +5.1   --        
 eco-02  62,845  6,840  func  final         +20.6     0         +5.1   --        0    --
 eco-03  62,845  6,840  func  ECO route     +19.6     0         +4.8   --        0    --
 eco-03  62,845  6,840  func  final         +19.8     0         +5.7   --        0    --
+eco-04  62,845  6,840  func  final         +19.8     0         +5.7   --        0    --
 ======  ======  =====  ====  ============  ========  ========  =====  ========  ===  ==========
 
 2. Records
@@ -165,3 +166,6 @@ The records give the cause, the fix and the figures of each run.
 * ``eco-03.rst``: the ECO with buffers for new loads and for frozen
   loads near the slew limit; SIGNOFF PASS with 29 checks in the working
   build, 840 cells added and no frozen cell moved.
+* ``eco-04.rst``: release 1.1 from a clean clone; both databases signed
+  off by one ``make signoff``, then recorded and released; release 1.0.1
+  rebuilt to pnr-23's netlist and databases.
