@@ -180,7 +180,9 @@ and cleared by writing 1. Section 4.2 gives the outcome when both meet.
    Bit  Name             Kind    Meaning
    ===  ===============  ======  =====================================================
    0    ``ACTIVE_SET``   level   toggles each time a pending set becomes active
-   1    ``BUSY``         level   a frame is in progress
+   1    ``BUSY``         level   1 while a frame is in progress, from the
+                                 frame-start edge to the second ``core_clk``
+                                 edge after the last unload handshake
    2    ``PENDING``      level   a committed set waits for the next frame start
    8    ``FRAME_DONE``   sticky  the last offset of a frame was unloaded
    9    ``PIX_FRAMING``  sticky  a pixel beat had an unexpected ``tlast`` or ``tuser``
@@ -189,6 +191,11 @@ and cleared by writing 1. Section 4.2 gives the outcome when both meet.
    12   ``LIMITED``      sticky  a recursion limited at least one step (release 1.1)
    ===  ===============  ======  =====================================================
 
+An event sets its sticky bit at the first ``cfg_clk`` edge at least three
+``core_clk`` cycles after the handshake that raises it. That handshake is
+the last unload beat for ``FRAME_DONE`` and the offending beat for
+``PIX_FRAMING`` and ``OFS_FRAMING``.
+
 ``irq`` is high while any sticky bit is set whose ``IRQ_ENABLE`` bit is set.
 It changes on ``cfg_clk`` edges only.
 
@@ -196,7 +203,8 @@ A step is limited when its quotient ``q`` is above ``STEP_LIMIT``, and only
 offsets with a count of at least 1 can be limited (NUC Engine
 Specification, sections 3.6 and 3.7). The recursion raises one ``LIMITED``
 event when it ends, before the offset unload, so a frame sets ``LIMITED``
-at most once, and before its own ``FRAME_DONE``. Added in release 1.1.
+at most once, and before its own ``FRAME_DONE``. ``LIMITED`` sets before
+``ofs_out_tvalid`` rises for the unload. Added in release 1.1.
 
 3.3 Responses
 -------------
@@ -206,7 +214,7 @@ address, a refused commit (NUC Engine Specification, section 2.3) and an
 access to ``CTRL``, ``COMMIT`` or ``STATUS`` while the core domain is in
 reset complete with SLVERR (``resp`` = 2) and have no effect. Writes to
 ``ID`` complete with OKAY and have no effect. Every other access completes
-with OKAY.
+with OKAY. A read that completes with SLVERR returns 0.
 
 ``STEP_LIMIT`` (0x030) is a listed address and follows the rules above,
 so its accesses complete with OKAY, also while the core domain is in
@@ -226,6 +234,11 @@ returns the register values as they stand just before the edge at which
 come from ``core_clk`` flops (``STATUS.ACTIVE_SET``, ``STATUS.BUSY`` and
 the core reset) are taken at the same ``cfg_clk`` edge. The outcomes below
 follow from these edges.
+
+``axil_awready``, ``axil_wready`` and ``axil_arready`` are high while their
+channel holds no request and the configuration domain is out of reset, so
+a request is taken at the first ``cfg_clk`` edge at which it is presented.
+Each half of a write is taken on its own.
 
 4.2 Outcomes
 ------------
@@ -293,10 +306,15 @@ resource.
 Events of one kind less than four ``core_clk`` cycles apart can reach the
 register file as one event. Offset framing errors on neighbouring load
 beats and parity errors on neighbouring words can come this close, and
-pixel framing errors at ``LANES`` = 1 cannot. The offset unload reads every
-word, and a word with a parity error that the recursion did not rewrite
-raises the parity event during the unload. ``LIMITED`` events are at
+pixel framing errors at ``LANES`` = 1 cannot. ``LIMITED`` events are at
 least one frame apart and never come this close. Changed in release 1.1.
+
+A stripe reads the words of its input columns and rows, and the parity
+event of such a word can set at any time during the stripe. The recursion
+rewrites every word that holds an owned column offset or a row offset
+below ``HEIGHT``, whatever its count. The offset unload reads every word,
+and a word with a parity error that the recursion did not rewrite raises
+the parity event during the unload.
 
 4.3 Commit and frame start
 --------------------------
@@ -308,6 +326,13 @@ configuration reset. If a set is pending, or the core holds no active set
 cycle later and ``STATUS.ACTIVE_SET`` toggles. Otherwise it runs with its
 active set. After a core reset the frame takes the last committed set,
 whether or not a frame took it before.
+
+The core is idle from the third ``core_clk`` edge after the last unload
+handshake of a frame. For this condition, a write of ``CTRL`` or ``COMMIT``
+counts from the first ``core_clk`` edge after the ``cfg_clk`` edge at which
+it takes effect. The first offset load beat can be taken at the second
+``core_clk`` edge after the frame start, or at the third when the frame
+takes a set.
 
 A commit meets a frame start as follows.
 
@@ -334,7 +359,8 @@ The outcome of each reset is given below.
    ===============================================  ===============================================================
    ``core_rst_n`` alone                             the frame is abandoned and every core stream is idle, the live
                                                     and pending sets are kept, ``CTRL``, ``COMMIT`` and ``STATUS``
-                                                    give SLVERR
+                                                    give SLVERR, and ``STATUS.PENDING`` is kept, so it reads 0
+                                                    when a frame took the last committed set before the reset
    ``cfg_rst_n`` alone                              the registers take their reset values and the pending set is
                                                     dropped, the frame in progress finishes, then the core is idle
    Both resets together                             every flop is reset and the engine waits for a commit

@@ -48,6 +48,9 @@ A frame runs through the following steps in order:
    stream. Its base and detail rows leave on the two output streams four
    rows later. After the stripe's last input row the engine runs four flush
    rows without input, then 32 drain word cycles that empty the pipeline.
+   With the output streams ready, the first beat of stripe 1 can be taken
+   4 x ``IN_WIDTH`` + 159 cycles after the last input beat of stripe 0
+   (``IN_WIDTH`` of stripe 0, ``LANES`` = 1).
 4. Recursion. Every offset owned by a stripe moves by the programmed gain
    times its mean detail, at most by the step limit (sections 3.6 and 3.7).
    Changed in release 1.1.
@@ -119,9 +122,13 @@ With the source and both sinks always ready, output beat (y, c) leaves within
 pauses the pipeline with it, so the bound holds only for a steady source.
 
 Eight sensors at 60 Hz need two stripes of 1,024 rows of 648 cycles, eight
-flush rows, the drains and the frame end, about 1,360,000 cycles a frame or
-653 million cycles a second, 62% of the core clock. At ``LANES`` = 2 this
-falls to 36%.
+flush rows, the drains and the frame end, at most 1,360,000 cycles a frame
+(1,353,316 for the plan's frame, from its first load beat to its last
+unload beat with every stream ready). At 480 frames a second this is at
+most 653 million cycles a second, 62% of the core clock. At ``LANES`` = 2
+the stripe rows halve to 324 cycles while the load, drains, recursion and
+unload (about 21,000 cycles) stay, so a frame takes about 687,000 cycles
+and this falls to about 31%.
 
 ``LANES`` = 1 was chosen at the first synthesis because its size is nearer
 the planned 50,000 instances (run record synth_lanes).
@@ -406,8 +413,9 @@ writes fresh row statistics, so no bank needs clearing.
 The pipeline latency of 40 cycles beyond the four stripe rows is shared as
 follows at ``LANES`` = 1, where it is tightest. The three stages with line
 banks add up to a multiple of ``PHASES`` steps, so the banks' phases stay
-aligned. The first output beat of a stripe leaves 35 cycles after its input
-beat.
+aligned. With the source and both sinks ready, each output beat leaves
+``4 x T_row + 35`` cycles after its input beat, 5 cycles inside the bound
+of section 2.4.
 
 .. table:: The table gives each unit's share of the latency budget.
 

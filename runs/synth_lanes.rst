@@ -35,7 +35,7 @@ once with ``LANES`` = 1. The flow's own cell report gave the figures below.
 ``LANES`` = 1 is nearer the planned 50,000 instances (6,027 over, against
 17,689 over at two lanes), so it is the engine's setting. The pixel rate
 halves to one pixel a cycle, and eight sensors then use about 62% of the
-core clock instead of 36%.
+core clock instead of about 31%.
 
 At one lane the pipeline first missed the latency bound of four stripe rows
 plus 40 cycles by 7 to 15 cycles, because every word-aligned stage doubled
