@@ -238,7 +238,6 @@ follow from these edges.
 ``axil_awready``, ``axil_wready`` and ``axil_arready`` are high while their
 channel holds no request and the configuration domain is out of reset, so
 a request is taken at the first ``cfg_clk`` edge at which it is presented.
-Each half of a write is taken on its own.
 
 4.2 Outcomes
 ------------
